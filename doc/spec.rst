@@ -1,0 +1,511 @@
+.. ===========================================================================
+.. spec.rst : Woodruff-CEM block specification
+.. ===========================================================================
+
+=========================================
+Woodruff-CEM RF Plant Emulator
+=========================================
+
+1 Description
+=============
+
+Woodruff-CEM emulates the RF plant of one linac station for a hardware-in-the-loop
+test of an LLRF controller: the klystron, the waveguides to eight cavities, the
+circulator and directional couplers, and the cavities. The controller under test
+sends one complex drive sample per station sample. For every accepted sample the
+block returns, for each of the eight cavities, the forward, reflected and probe
+signals that the controller's receivers would see.
+
+The block is one flat level, ``woodruff_cem``, on IHP SG13G2. Its core clock
+``clk_core`` runs at 115 MHz (8.695 ns) and its host interface, AHB-Lite on
+``clk_fabric``, at 50 MHz. A station sample takes 16 core cycles, which gives
+7.19 MS/s. The block contains the klystron model and two cavity pipelines
+(``PIPELINES`` = 2), each serving four cavities. It uses seven SRAMs.
+
+The port list and the register map are given in the interface specification
+(Woodruff-CEM Interface Specification). This document is the plan of record for
+the datapath, the timing of a sample, the update handshake, the resets, the
+clocking and the floorplan.
+
+2 Number Formats
+================
+
+Every signal and coefficient is a signed 16-bit two's complement fraction
+(Q1.15, range -1 to 1 - 2^-15). A complex value is a pair of such numbers. In
+a 32-bit word the real part is in bits 31:16 and the imaginary part in bits
+15:0.
+
+A complex product X*Y is formed at full precision, with real part
+X.re*Y.re - X.im*Y.im and imaginary part X.re*Y.im + X.im*Y.re. Sums of such
+products, and of 16-bit values shifted left by 15, are exact. A result is
+brought back to 16 bits by the quantiser Q, applied to the real and imaginary
+parts separately:
+
+.. code-block:: text
+
+   Q(x) = saturate((x + 2^14) >> 15)      arithmetic shift, round half up
+   saturate(y) = min(max(y, -32768), 32767)
+
+Every result below passes through Q exactly once. No intermediate value is
+rounded or saturated.
+
+3 Station Sample and Datapath
+=============================
+
+3.1 Sample acceptance
+---------------------
+
+``drive_i``, ``drive_q`` and ``drive_valid`` are registered at the port on every
+rising edge of ``clk_core``. In this document cycle 0 of a sample is the cycle
+after the edge that registered its ``drive_valid``. A registered
+``drive_valid`` is accepted when all of the following hold:
+
+* the core is out of reset and not frozen, and it has not seen an update request;
+* either exactly 16 cycles have passed since the last accepted sample, or no
+  sample is in flight.
+
+A sample is in flight from its cycle 0 to its cycle 42, in which its last
+output is registered. Every other ``drive_valid`` is dropped and counted in the
+drop count. A sample dropped while another is in flight, and not on the
+16-cycle grid, also sets the sticky overrun flag. The 16-cycle rule keeps the
+multiplier issue table of section 3.6 free of conflicts, because passes start
+either exactly 16 cycles apart or on an idle pipeline.
+
+Each accepted sample n increments two core registers:
+
+* the sample number ``n`` (8 bits, wrapping), which addresses the waveguide
+  history;
+* the step count ``m`` (8 bits, saturating at 255), the number of samples
+  accepted since the last clear. The first sample after a clear has m = 1.
+
+The pass of sample n carries its own n and m down the pipeline, because the next
+sample can be accepted before the pass ends.
+
+3.2 Klystron model
+------------------
+
+The klystron output K[n] is the drive times a complex gain taken from the
+512-entry klystron table:
+
+.. code-block:: text
+
+   power  = drive.re^2 + drive.im^2                 unsigned, at most 2^31
+   index  = min(power >> 22, 511)
+   G      = table[index]
+   K[n]   = Q(drive * G)
+
+Full-scale drive on one axis gives index 255, and full scale on both axes
+saturates the index at 511. The klystron pipeline is listed below. Its registers
+are clock gated and load only when a sample is in its stage.
+
+.. code-block:: text
+
+   cycle 0   drive registered at the port
+   cycle 0-1 squares, two-stage multiplies
+   cycle 2   power sum and table index
+   cycle 3   table address register; SRAM samples at the end of the cycle
+   cycle 5   gain in the capture register at the SRAM pins
+   cycle 5-6 complex multiply, two stages
+   cycle 7   sum, round and saturate
+   cycle 8   K[n] register
+   cycle 9   K[n] copy next to each waveguide SRAM; written at the end of cycle 9
+
+3.3 Cavity equations
+--------------------
+
+Each cavity c (0 to 7) has a delay d (1 to 255 samples), a round trip r (1 to
+32 samples) and eight complex coefficients: tap weight W, circulator leakage L,
+state decay A, input coupling B, output coupling C, probe coupling P and the two
+coupler directivities D_rf and D_fr. Its state s is a complex register. For the
+step of sample n, with step count m, the cavity computes in this order:
+
+.. code-block:: text
+
+   K_tap  = 0 if d > m, else K[n + 1 - d]
+   v_old  = 0 if r >= m, else v_r[n - r]
+   v_f    = Q(W * K_tap + L * v_old)
+   s      = Q(A * s + B * v_f)
+   v_r    = Q(C * s - 2^15 * v_f)
+   probe  = Q(P * s)
+   fwd    = Q(D_rf * v_r + 2^15 * v_f)
+   refl   = Q(D_fr * v_f + 2^15 * v_r)
+
+The reflected wave and the probe use the updated state, so every output of step
+n carries K[n + 1 - d]. With d = 1 the step uses K[n], the klystron output of its
+own drive. The outputs ``fwd``, ``refl`` and ``probe`` are the measured forward,
+measured reflected and probe signals on the east ports. v_r[n] is stored in the
+circulator history.
+
+The two masks make the block start from rest after a clear without sweeping the
+SRAMs. After a clear, step m has written the waveguide entries of its own and the
+m - 1 earlier samples, so an entry d - 1 samples back exists only when d <= m.
+The circulator entry r steps back was written by step m - r, which exists only
+when r < m.
+
+3.4 Histories
+-------------
+
+The waveguide history of each pipeline is a 256 x 32 two-port SRAM. Port A writes
+K[n] at address n mod 256 at the end of cycle 9 of sample n. Port B reads each
+cavity's tap at address (n + 1 - d) mod 256. Every tap read of step n comes after
+the write of K[n], and because d is 1 to 255, no tap read meets the write of a
+later sample on the same address.
+
+The circulator history of each pipeline is a 256 x 32 two-port SRAM with 32
+entries per cavity, at address {c mod 4, n mod 32} (bits 7:5 unused and zero).
+Port B reads v_r[n - r] at offset 0 of the cavity's slot, and port A writes v_r[n]
+at the end of offset 11 (section 3.6). With r = 1 the next step reads that entry
+at offset 16, so the loop from read to write takes 11 cycles of the 15 allowed.
+With r = 32 the read at offset 0 returns the entry written 32 steps earlier,
+before the same step overwrites it.
+
+Neither SRAM is reset. The masks of section 3.3 hide unwritten entries.
+
+3.5 Coefficient store
+---------------------
+
+Each pipeline has a 64 x 64 single-port SRAM with 16 words for each of its four
+cavities. Cavity c of pipeline p (global index 4p + c) uses words 16c to 16c + 3,
+ordered by first use. Words 16c + 4 to 16c + 15 are stored and can be read and
+written by the host, but the datapath does not read them. The table lists the
+used words.
+
+========  ================  ================
+word      bits 63:32        bits 31:0
+========  ================  ================
+16c + 0   W                 L
+16c + 1   A                 B
+16c + 2   C                 P
+16c + 3   D_rf              D_fr
+========  ================  ================
+
+Within each 32-bit half, bits 31:16 hold the real part and bits 15:0 the
+imaginary part.
+
+3.6 Pipeline schedule
+---------------------
+
+Each pipeline serves its four cavities in slots of four cycles. The pass of the
+sample accepted in cycle 0 starts in cycle 16. The slot of local cavity c starts
+in cycle 16 + 4c, and its offset k is cycle 16 + 4c + k. A pipeline has eight
+16 x 16 multipliers in two complex multiply units, CMU0 and CMU1. A complex unit
+accepts one complex product per cycle: its four real products take two cycles,
+and the complex sum is registered at the end of the second. A combine stage in
+the following cycle adds the products and shifted terms, applies Q, and
+registers the result.
+
+The issue table gives every action of one cavity by offset. A product issues in
+the cycle in which its operands are selected into the multipliers.
+
+======  =======  ============================================================
+offset  mod 4    action
+======  =======  ============================================================
+0       0        tap, circulator and coefficient word 0 read addresses registered
+2       2        CMU0 issues W * K_tap, CMU1 issues L * v_old
+3       3        coefficient word 1 address registered
+4       0        combine v_f
+5       1        CMU0 issues B * v_f, CMU1 issues A * s
+6       2        coefficient word 2 address registered
+7       3        combine s, written to the cavity's state register
+8       0        CMU0 issues C * s, CMU1 issues P * s
+9       1        coefficient word 3 address registered
+10      2        combine v_r and probe
+11      3        CMU0 issues D_rf * v_r, CMU1 issues D_fr * v_f; v_r written to
+                 the circulator history
+13      1        combine fwd and refl
+14      2        output registers loaded; visible from offset 15
+======  =======  ============================================================
+
+Each unit issues at offsets 2, 5, 8 and 11, whose residues modulo 4 are all
+different. The four cavities' slots are four cycles apart, so in steady state
+each multiplier works in every cycle and no two products meet. The same holds for
+the coefficient reads (residues 0, 3, 2, 1), one per cycle on the single port, and
+for the combine stage. A pass that starts on an idle pipeline meets nothing. Each
+coefficient word and each SRAM read arrives in its capture register exactly in the
+cycle of its use, so no coefficient is held.
+
+v_f is held from offset 5 to 13, v_r from 11 to 13 and the probe from 11 to 14
+in registers that shift every four cycles. The state of each cavity is its own
+clock-gated register, read at offset 5 and written at the end of offset 7.
+
+3.7 Outputs and latency
+-----------------------
+
+Each pipeline has its own east port group (section 2 of the interface
+specification). The output registers of local cavity c load at the end of offset
+14 and hold until the next load. The valid output is high for exactly one cycle,
+cycle 31 + 4c of the sample, and the cavity output carries the global index
+4p + c. Every cavity is output exactly once per accepted sample, and nothing is
+output for a dropped sample.
+
+Latency is counted in rising edges of ``clk_core`` from the edge that registers an
+accepted ``drive_valid`` to the first edge at which a port observer can register
+cavity 7's outputs. It is 44 cycles for every cavity 7 output, whatever the
+coefficients and the spacing of later samples, against the limit of 56. Cavity 3
+has the same latency on pipeline 0. Two samples accepted 16 cycles apart give
+outputs 16 cycles apart, so the sustained throughput is one sample every 16
+cycles.
+
+3.8 Planned size
+----------------
+
+The plan estimated 4,000 cells for the klystron model, 13,000 for each pipeline
+and 3,000 for control and the host interface, 33,000 in all. Section 9 records
+the count of the first full synthesis.
+
+4 Update Handshake
+==================
+
+4.1 Protocol
+------------
+
+Tables, coefficients, delays and round trips change only while the block is
+frozen, so every coefficient change takes effect at a sample boundary. The update
+follows the context-switch protocol of the thesis "Reconfiguración dinámica de
+sistemas modulares multi-procesador en dispositivos SoPC" (section 9.1.2, the
+handshake between the master and slave Tornado interfaces, and section 10.1.2, its
+timing parameters). The table maps the signals.
+
+===================  ==================  ==========================================
+thesis               Woodruff-CEM        meaning
+===================  ==================  ==========================================
+STB_RECONF           CTRL.UPDATE_REQ     the host requests a change of context
+PCR and SPR          CTRL.CLEAR_STATE    the state is cleared, not kept, on release
+RECONF_ACK           STATUS.FROZEN       the block accepts the change and is frozen
+===================  ==================  ==========================================
+
+The sequence maps onto the thesis's four steps:
+
+1. The host writes CTRL with UPDATE_REQ = 1 and CLEAR_STATE at the value it
+   wants, in one write.
+2. The core sees the request, accepts no new sample, lets every pass in flight
+   finish, and sets FROZEN. Until then it is refusing the request, as the thesis's
+   slave may (the retry time Tpr_ret).
+3. The host rewrites the table, coefficients, delays and round trips (the
+   application time Tpr_app). The request cannot be withdrawn in the meantime.
+4. The host writes CTRL with UPDATE_REQ = 0. When the core sees the request low,
+   it samples the synchronised CLEAR_STATE. If it is 1, the core clears every
+   cavity state and the step count m in that cycle. FROZEN falls one core cycle
+   later, as RECONF_ACK falls one cycle after STB_RECONF in the thesis. The next
+   accepted ``drive_valid`` starts from the kept or cleared state.
+
+The release write leaves CLEAR_STATE unchanged, so the value written with the
+request, or set by a reset, decides the release. Because the clear is done at
+release and not at the next sample, a second update requested before the next
+sample cannot lose it. The host interface enforces the order of the steps from
+its own CTRL and its synchronised copy of FROZEN. The rules are in the interface
+specification.
+
+4.2 Power-up
+------------
+
+UPDATE_REQ and CLEAR_STATE reset to 1, and the core's copy of the request resets
+to 1. After power-up the block is therefore frozen and acknowledging, and its
+first release clears the state and the step count, so it starts from rest with
+d = 1 and r = 1 unless the host wrote other values.
+
+5 Resets
+========
+
+5.1 Fabric reset
+----------------
+
+``ahb_hresetn`` follows AHB-Lite. It is asserted asynchronously and deasserted
+synchronously to ``clk_fabric`` by the system, so the fabric logic uses it
+directly, and its recovery and removal are timed from its input delay. The first
+transfer after it is served.
+
+A fabric reset alone resets the AHB-Lite slave, the crossing's fabric side and
+CTRL, which sets UPDATE_REQ and CLEAR_STATE. A running core sees the request,
+finishes its passes in flight and freezes. It keeps its tables, coefficients,
+delays and states, and waits for a release, which then clears the states because
+CLEAR_STATE is 1.
+
+5.2 Core reset
+--------------
+
+``rst_core_n`` is asserted asynchronously and synchronised to ``clk_core`` inside
+the block (two stages). A core reset alone clears the cavity states, the step
+count, the sample number, the delays and round trips (to d = 1 and r = 1), the
+sequencer, the drop count, the overrun flag and the valid outputs. The core's
+copy of the update request resets to 1 and FROZEN to 1, so the core comes out of
+reset frozen and acknowledging. The fabric sees the core in reset through a
+synchroniser, reports it in STATUS, and sets UPDATE_REQ and CLEAR_STATE, so the
+core waits for a release and then starts from rest. A host access that a core
+reset cuts off ends with ERROR, and core-domain accesses get ERROR while the core
+is in reset. The SRAM contents are not defined after a core reset that cut off a
+host write, and the klystron table and coefficients are otherwise kept.
+
+5.3 Minimum lengths
+-------------------
+
+Each reset must be held asserted for at least 5 ``clk_fabric`` cycles (100 ns).
+The table derives the bound.
+
+======================================================  ======================
+what the reset must clear                               time
+======================================================  ======================
+core reset: fabric synchroniser sees the core in reset  3 fabric cycles, 60 ns
+core reset: UPDATE_REQ set before the core leaves reset 1 fabric cycle, 20 ns
+fabric reset: core sees the crossing request low and    3 core cycles, 26 ns
+drops its acknowledge before the fabric's acknowledge
+synchroniser leaves reset
+======================================================  ======================
+
+The first two rows add up to 80 ns, which is rounded up to 100 ns. The block
+behaves as described for any reset of at least that length, alone or together
+with the other reset, in any cycle of a crossing transfer.
+
+6 Host Crossing
+===============
+
+Host accesses to core-domain resources cross by a four-phase handshake. The
+fabric side loads holding registers (address, write data, byte lane mask and
+direction; no reset) and then raises a level request. The core synchronises the
+request in two stages and performs exactly one SRAM or register access for each
+rising request, then raises its acknowledge, which the fabric synchronises back.
+``ahb_hreadyout`` stays low meanwhile. The fabric lowers the request when it sees
+the acknowledge, and raises a new request only when the returned acknowledge is
+low. Read data is held in a core register that does not change while the
+acknowledge is high.
+
+After a core reset the core ignores a request that is already high until it has
+seen the request low, so a request from before the reset is never carried out.
+The fabric drops its request and ends the access with ERROR as soon as it sees
+the core in reset.
+
+Status crosses as levels through two-stage synchronisers: FROZEN, the core's
+running state and the overrun flag from core to fabric, UPDATE_REQ and
+CLEAR_STATE from fabric to core. The drop count is read through the handshake.
+
+7 Clocks, Scan and Clock Gating
+===============================
+
+``clk_core`` and ``clk_fabric`` are asynchronous. Every crossing is bounded in the
+constraints with a maximum delay that ignores clock latency and has no hold
+check. No clock groups are used. Each domain has its own reset handling. The core
+reset synchroniser is bypassed when ``test_mode`` is 1, so scan controls the reset
+from the port.
+
+Every register is on one of 8 scan chains, 7 in the core domain and 1 in the
+fabric domain. No chain mixes domains, and none ends on a synchroniser's first
+stage. Scan flops are swapped in at the floorplan and stitched by location after
+global placement. In shift mode both clocks run at 40 ns (25 MHz), with
+``scan_en`` = 1 and ``test_mode`` = 1.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with ``scan_en`` on the
+test enable (SCE). They gate:
+
+* each cavity's state register, enabled at its write and at a clear;
+* each klystron stage, enabled when a sample is in it;
+* each pipeline's datapath registers, enabled while a pass is in it, so a frozen
+  pipeline does not toggle;
+* the host holding registers, enabled when an access is loaded.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The trial outline is 1,840 x 1,228 um of core, 1.5:1 with the long side west to
+east. It is derived from the planned area at 52% utilization, where utilization
+is standard-cell area after scan and global placement, without fill and decap,
+plus macro area, over core area.
+
+==============================================  ==========  ============
+item                                            count       area (um2)
+==============================================  ==========  ============
+RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34  1           79,720
+RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97  4          385,066
+RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36    2          100,978
+standard cells after scan (estimate)                         610,000
+total                                                       1,175,764
+core at 52%                                                 2,261,085
+==============================================  ==========  ============
+
+At 1.5:1 the core is sqrt(2,261,085 / 1.5) = 1,228 um high and 1,842 um wide. At
+RTL freeze the outline is recomputed from the measured cell area and fixed.
+
+8.2 Macro placement
+-------------------
+
+The floor follows the data flow from the drive on the west to the east bus. Every
+macro keeps its long side west to east (R0 or MX), so none walls off that flow and
+signals may cross the macros on Metal5. The SRAM signal pins are on one long edge,
+which faces the logic that uses it.
+
+======================================  =====================================  ======
+macro                                   place                                  orient
+======================================  =====================================  ======
+pipeline 0 waveguide                    north edge, x 60 to 763                R0
+pipeline 0 circulator                   north edge, x 1,077 to 1,780           R0
+pipeline 1 waveguide                    south edge, x 60 to 763                MX
+pipeline 1 circulator                   south edge, x 1,077 to 1,780           MX
+pipeline 0 coefficients                 above the centre line, x 760 to 1,545  MX
+pipeline 1 coefficients                 below the centre line, x 760 to 1,545  R0
+klystron table                          above the centre line, x 60 to 477     R0
+======================================  =====================================  ======
+
+The two coefficient SRAMs stand back to back with 10 um between their pinless
+edges under a hard placement blockage. Every other macro has a 40 um halo. Each
+pipeline's datapath lies in its own band between its coefficient SRAM and its edge
+SRAMs, with the cavity loop beside the circulator's pins. The klystron output is
+registered once per pipeline next to each waveguide SRAM, because it fans out
+about 500 um north and south.
+
+8.3 Pins
+--------
+
+The drive pins are on the west edge just below the centre line, beside the
+klystron logic. ``emu0_*`` pins are on the east edge in the north half and
+``emu1_*`` in the south half, clear of the corner macros. The AHB-Lite, clock,
+reset, scan and ``test_mode`` pins are on the north edge in the gap between the
+pipeline 0 waveguide and circulator (x 763 to 1,077).
+
+8.4 Power grid
+--------------
+
+The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pins,
+and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the
+chip. Signals are routed on Metal2 to Metal5. The static drop limit is 3% on each
+rail, analysed with the supply fed where the chip's TopMetal2 straps cross the
+TopMetal1 pins.
+
+9 Timing Budget
+===============
+
+Synthesis, placement and repair run at the slow corner (1.08 V, 125 C) with scan
+flops and clock gates in place. Every register-to-register stage is planned at
+5.5 ns of logic or less, derived as follows.
+
+=====================================  ==========
+item                                   ns
+=====================================  ==========
+clock period                           8.695
+setup uncertainty                      -0.260
+placement setup margin (10%)           -0.870
+5% derate on the path                  -0.435
+scan flop setup                        -0.460
+clock to output and wires              -1.170
+logic                                  5.500
+=====================================  ==========
+
+A 16 x 16 multiply takes about 6.8 ns and is split over two stages. SRAM read
+data leaves the macros late at the slow corner (2P 256x32 about 5.3 ns, 64x64
+5.2 ns, 512x32 6.4 ns after the clock), so every read port is captured by a
+register at its pins with no logic between. SRAM inputs come from a register
+through at most one 2:1 select. Every port has a register.
+
+The stage setup margins apply to each clock's own period in functional mode. They
+are written into the flow's repair steps and must be met in the signed-off run.
+
+=============  ===============  ===============
+clock          after placement  after clock tree
+=============  ===============  ===============
+clk_core       0.870 ns         0.435 ns
+clk_fabric     2.000 ns         1.000 ns
+=============  ===============  ===============
+
+Hold is repaired at the fast corner with 50 ps of uncertainty. No multicycle path
+is used.
