@@ -21,36 +21,36 @@ its clock, and every output is driven from a register.
 
 The ports are listed by interface.
 
-=====================  ====  =====  ===========  ==============================================
-port                   dir   bits   clock        function
-=====================  ====  =====  ===========  ==============================================
-clk_core               in    1                   core clock, 115 MHz
-clk_fabric             in    1                   fabric clock, 50 MHz, asynchronous to clk_core
-rst_core_n             in    1      async        core reset, active low
-drive_i                in    16     clk_core     drive, real part
-drive_q                in    16     clk_core     drive, imaginary part
-drive_valid            in    1      clk_core     drive sample present
-emuP_fwd_i, _fwd_q     out   16+16  clk_core     measured forward wave of cavity emuP_cavity
-emuP_refl_i, _refl_q   out   16+16  clk_core     measured reflected wave
-emuP_probe_i, _probe_q out   16+16  clk_core     probe signal
-emuP_cavity            out   3      clk_core     cavity index, 4P + local cavity
-emuP_valid             out   1      clk_core     outputs of one cavity, one cycle
-ahb_hresetn            in    1      clk_fabric   fabric reset, AHB-Lite HRESETn
-ahb_hsel               in    1      clk_fabric   slave select
-ahb_haddr              in    16     clk_fabric   byte address
-ahb_htrans             in    2      clk_fabric   transfer type
-ahb_hwrite             in    1      clk_fabric   write
-ahb_hsize              in    3      clk_fabric   transfer size
-ahb_hready             in    1      clk_fabric   previous transfer complete
-ahb_hwdata             in    32     clk_fabric   write data
-ahb_hrdata             out   32     clk_fabric   read data
-ahb_hreadyout          out   1      clk_fabric   transfer done
-ahb_hresp              out   1      clk_fabric   ERROR response
-scan_en                in    1                   scan shift enable
-test_mode              in    1                   test mode, bypasses the core reset synchroniser
-scan_in                in    8                   scan chain inputs (chain 7 on clk_fabric)
-scan_out               out   8                   scan chain outputs
-=====================  ====  =====  ===========  ==============================================
+========================  ====  =====  ==========  ==============================================
+port                      dir   bits   clock       function
+========================  ====  =====  ==========  ==============================================
+clk_core                  in    1                  core clock, 115 MHz
+clk_fabric                in    1                  fabric clock, 50 MHz, asynchronous to clk_core
+rst_core_n                in    1      async       core reset, active low
+drive_i                   in    16     clk_core    drive, real part
+drive_q                   in    16     clk_core    drive, imaginary part
+drive_valid               in    1      clk_core    drive sample present
+emuP_fwd_i, _fwd_q        out   16+16  clk_core    measured forward wave of cavity emuP_cavity
+emuP_refl_i, _refl_q      out   16+16  clk_core    measured reflected wave
+emuP_probe_i, _probe_q    out   16+16  clk_core    probe signal
+emuP_cavity               out   3      clk_core    cavity index, 4P + local cavity
+emuP_valid                out   1      clk_core    outputs of one cavity, one cycle
+ahb_hresetn               in    1      clk_fabric  fabric reset, AHB-Lite HRESETn
+ahb_hsel                  in    1      clk_fabric  slave select
+ahb_haddr                 in    16     clk_fabric  byte address
+ahb_htrans                in    2      clk_fabric  transfer type
+ahb_hwrite                in    1      clk_fabric  write
+ahb_hsize                 in    3      clk_fabric  transfer size
+ahb_hready                in    1      clk_fabric  previous transfer complete
+ahb_hwdata                in    32     clk_fabric  write data
+ahb_hrdata                out   32     clk_fabric  read data
+ahb_hreadyout             out   1      clk_fabric  transfer done
+ahb_hresp                 out   1      clk_fabric  ERROR response
+scan_en                   in    1                  scan shift enable
+test_mode                 in    1                  test mode, bypasses the core reset synchroniser
+scan_in                   in    8                  scan chain inputs (chain 7 on clk_fabric)
+scan_out                  out   8                  scan chain outputs
+========================  ====  =====  ==========  ==============================================
 
 P is 0 or 1. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
@@ -194,20 +194,18 @@ fabric reset racing a release write                 the block ends frozen or run
 
 The table lists the values that the host can see after each reset.
 
-==================  =================  =================
-item                ahb_hresetn        rst_core_n
-==================  =================  =================
-CTRL                0x3                0x3 (set by the fabric)
-STATUS.FROZEN       1 once synchronised 1
-STATUS.CORE_RESET   follows the core   1 during the reset
-DROPS, OVERRUN      kept               0
-CAVITY              kept               d = 1, r = 1
-TABLE, COEF         kept               kept
-cavity states       kept, cleared at   0
-                    the next release
-emuP_valid          kept running until 0
-                    the passes end
-==================  =================  =================
+==================  ===========================  ==========================
+item                after ahb_hresetn            after rst_core_n
+==================  ===========================  ==========================
+CTRL                0x3                          0x3, set by the fabric
+STATUS.FROZEN       1 once synchronised          1
+STATUS.CORE_RESET   follows the core             1 during the reset
+DROPS, OVERRUN      kept                         0
+CAVITY              kept                         d = 1, r = 1
+TABLE, COEF         kept                         kept
+cavity states       kept until the next release  0
+emuP_valid          running until passes end     0
+==================  ===========================  ==========================
 
 Each reset must be held for at least 5 ``clk_fabric`` cycles (100 ns), as derived
 in the block specification, section 5.3.

@@ -342,15 +342,15 @@ host write, and the klystron table and coefficients are otherwise kept.
 Each reset must be held asserted for at least 5 ``clk_fabric`` cycles (100 ns).
 The table derives the bound.
 
-======================================================  ======================
-what the reset must clear                               time
-======================================================  ======================
-core reset: fabric synchroniser sees the core in reset  3 fabric cycles, 60 ns
-core reset: UPDATE_REQ set before the core leaves reset 1 fabric cycle, 20 ns
-fabric reset: core sees the crossing request low and    3 core cycles, 26 ns
-drops its acknowledge before the fabric's acknowledge
-synchroniser leaves reset
-======================================================  ======================
+===========================================================  ======================
+what the reset must clear                                    time
+===========================================================  ======================
+core reset: the fabric synchroniser sees the core in reset   3 fabric cycles, 60 ns
+core reset: UPDATE_REQ is set before the core leaves reset   1 fabric cycle, 20 ns
+fabric reset: the core sees the crossing request low and     3 core cycles, 26 ns
+drops its acknowledge before the fabric's synchroniser
+leaves reset
+===========================================================  ======================
 
 The first two rows add up to 80 ns, which is rounded up to 100 ns. The block
 behaves as described for any reset of at least that length, alone or together
@@ -413,16 +413,16 @@ east. It is derived from the planned area at 52% utilization, where utilization
 is standard-cell area after scan and global placement, without fill and decap,
 plus macro area, over core area.
 
-==============================================  ==========  ============
-item                                            count       area (um2)
-==============================================  ==========  ============
-RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34  1           79,720
-RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97  4          385,066
-RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36    2          100,978
-standard cells after scan (estimate)                         610,000
-total                                                       1,175,764
-core at 52%                                                 2,261,085
-==============================================  ==========  ============
+=================================================  =====  ============
+item                                               count  area (um2)
+=================================================  =====  ============
+RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34   1      79,720
+RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97   4      385,066
+RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36     2      100,978
+standard cells after scan (estimate)                      610,000
+total                                                     1,175,764
+core at 52%                                               2,261,085
+=================================================  =====  ============
 
 At 1.5:1 the core is sqrt(2,261,085 / 1.5) = 1,228 um high and 1,842 um wide. At
 RTL freeze the outline is recomputed from the measured cell area and fixed.

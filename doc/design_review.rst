@@ -1,0 +1,134 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ===========================================================================
+
+=============================
+Woodruff-CEM Design Review
+=============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and were given only the requirements and the plan. Each finding was
+worked as a concrete failing case. A second reading of the plan against the
+requirements added three cases (R1 to R3). The plan was corrected as stated, and
+the block specification carries the corrections. Severity is high where the
+block gives wrong outputs or violates a requirement, medium where a limit is
+missed in some sequences, and low for a check or a layout detail.
+
+2 Findings
+==========
+
+The table lists each finding with its fix and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - O1
+     - With d = 1 the probe was taken from the state before the update, so
+       K[n] reached it one step late, 68 cycles after the drive against 56.
+     - high
+     - The state is updated first, and the reflected wave and the probe use
+       the new state (specification 3.3). Latency is 44 cycles.
+     - bench ``workload`` (``latency_cycles`` on all three outputs) and
+       ``update`` (step response against the model)
+   * - O2
+     - The keep-or-clear choice was read from the release write. At power-up
+       the host releases with CTRL = 0, so the block ran on unwritten,
+       unreset history entries.
+     - high
+     - CLEAR_STATE is written with the request, reset to 1, and left unchanged
+       by the release write (specification 4.1, 4.2).
+     - bench ``update``
+   * - O3
+     - A drive 17 cycles after the last one asked one multiplier for two
+       products in one cycle.
+     - medium
+     - A sample is accepted exactly 16 cycles after the last one or on an idle
+       pipeline, and dropped and counted otherwise. The issue table is in
+       specification 3.6.
+     - bench ``drops``
+   * - L1
+     - A coefficient write just after the release was accepted on a stale
+       FROZEN and reached the SRAM while the pipeline read it. A request
+       withdrawn near the freeze had two outcomes.
+     - high
+     - The fabric checks its own CTRL and its copy of FROZEN, and a request
+       cannot be withdrawn (interface 4.2, 4.3).
+     - bench ``errors``
+   * - L2
+     - After a core reset alone the core saw the request low and resumed with
+       cleared delays.
+     - high
+     - The core's copy of the request resets to 1, and the fabric sets
+       UPDATE_REQ and CLEAR_STATE while it sees the core in reset
+       (specification 5.2).
+     - bench ``reset_core``
+   * - L3
+     - With an internal synchroniser on the fabric reset, a write in the first
+       cycle after HRESETn rose completed OKAY with no effect.
+     - high
+     - ``ahb_hresetn`` is used directly, with recovery and removal timed
+       (specification 5.1).
+     - bench ``reset_fabric``; recovery and removal slack at sign-off
+   * - L4
+     - Delays reset to 0, so a tap read the entry written in the same step.
+     - medium
+     - d and r reset to 1, and d = 0, r = 0 and r > 32 get ERROR (interface 3).
+     - bench ``errors`` and ``reset_core``
+   * - L5
+     - The pass of sample n started at the next drive, so a late drive moved
+       the latency.
+     - medium
+     - The pass starts 16 cycles after its own drive (specification 3.6).
+     - bench ``drops`` (late and missing drives)
+   * - B1
+     - The size limit of 66,000 cells lets synthesis reach 99,000 cells, far
+       over the trial outline.
+     - medium
+     - None. The limit is twice the estimate because synthesis settings move
+       the count by half. Area is held by the outline fixed at RTL freeze and
+       the 52% utilization check.
+     - CI floorplan check; outline goal at sign-off
+   * - B2
+     - The back-to-back coefficient SRAMs sat inside each other's 40 um halos.
+     - low
+     - 10 um between their pinless edges under a hard placement blockage,
+       known to the floorplan check (specification 8.2).
+     - CI floorplan check; DRC at sign-off
+   * - B3
+     - The stage margins were stated for ``clk_core`` only.
+     - low
+     - The margins apply to each clock's own period (specification 9).
+     - stage margin script on the signed-off run
+   * - R1
+     - After a clear, one sample count could not mask both histories. With
+       r = 1 a stale reflected wave entered the first step, or with the count
+       at 0 the valid K[n] was read as zero. A live counter could also be one
+       ahead of the pass.
+     - high
+     - Steps after a clear are numbered m = 1, 2 and so on, m travels with
+       its pass, and the masks are d > m and r >= m (specification 3.1, 3.3).
+     - bench ``review``
+   * - R2
+     - A clear waited for the next drive sample and was lost when a second
+       update with keep was requested before it.
+     - high
+     - The clear is carried out when the core sees the release, before FROZEN
+       falls (specification 4.1).
+     - bench ``review``
+   * - R3
+     - A fabric reset during a frozen keep-state update set CLEAR_STATE, but
+       the core had already sampled it at the freeze and kept the states.
+     - high
+     - CLEAR_STATE is synchronised and sampled at the release, and the
+       release write leaves it unchanged (specification 4.1, 5.1).
+     - bench ``review``
