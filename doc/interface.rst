@@ -73,8 +73,9 @@ power-up.
 3 Register Map
 ==============
 
-Registers are 32 bits wide and word aligned. Fabric registers are served with no
-wait state. Core-domain registers and memories are reached through the clock
+Registers are 32 bits wide and word aligned. Reads of the fabric registers are
+served with no wait state, and a CTRL write has one wait state, in which the
+write data is judged. Core-domain registers and memories are reached through the clock
 crossing, so a transfer to them has wait states. The table lists every mapped
 address.
 
@@ -136,7 +137,8 @@ A CTRL write with bit 0 = 1 is a request. It is accepted only while UPDATE_REQ i
 A CTRL write with bit 0 = 0 is a release. It is accepted only while UPDATE_REQ is
 1 and FROZEN reads 1. It clears UPDATE_REQ and leaves CLEAR_STATE unchanged.
 
-Any other CTRL write gets ERROR. A request therefore cannot be withdrawn before
+Any other CTRL write gets ERROR, and so does every CTRL write while
+STATUS.CORE_RESET reads 1, when UPDATE_REQ and CLEAR_STATE are held at 1. A request therefore cannot be withdrawn before
 FROZEN reads 1, and a new request cannot be made until FROZEN reads 0 after a
 release.
 

@@ -67,7 +67,11 @@ after the edge that registered its ``drive_valid``. A registered
 A sample is in flight from its cycle 0 to its cycle 42, in which its last
 output is registered. Every other ``drive_valid`` is dropped and counted in the
 drop count. A sample dropped while another is in flight, and not on the
-16-cycle grid, also sets the sticky overrun flag. The 16-cycle rule keeps the
+16-cycle grid, also sets the sticky overrun flag. Note that a missing drive also
+costs the next one: a drive 32 cycles after the last accepted sample comes while
+that sample is still in flight, so it is dropped and sets the overrun flag, and
+the drive after it, 48 cycles on, is accepted. Drives during a core reset are
+not counted. The 16-cycle rule keeps the
 multiplier issue table of section 3.6 free of conflicts, because passes start
 either exactly 16 cycles apart or on an idle pipeline.
 
@@ -360,8 +364,9 @@ with the other reset, in any cycle of a crossing transfer.
 ===============
 
 Host accesses to core-domain resources cross by a four-phase handshake. The
-fabric side loads holding registers (address, write data, byte lane mask and
-direction; no reset) and then raises a level request. The core synchronises the
+fabric side loads holding registers (word address, write data and direction;
+no reset) and then raises a level request. Every access is a full 32-bit word,
+and the half of a 64-bit coefficient word is selected by address bit 2. The core synchronises the
 request in two stages and performs exactly one SRAM or register access for each
 rising request, then raises its acknowledge, which the fabric synchronises back.
 ``ahb_hreadyout`` stays low meanwhile. The fabric lowers the request when it sees
