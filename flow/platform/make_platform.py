@@ -154,8 +154,7 @@ export GRID_TOP_LAYER = {GRID_LAYERS[1]}
     write(os.path.join(out, "fastroute.tcl"), "".join(
         f"set_global_routing_layer_adjustment {layer} {value}\n"
         for layer, value in ROUTE_ADJUSTMENT)
-        + "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-"
-          "$::env(MAX_ROUTING_LAYER)\n")
+        + f"set_routing_layers -signal {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}\n")
 
     # Per-layer RC: the stock correlation, with Metal1 given Metal2's
     # capacitance in place of its placeholder, and nothing above Metal5

@@ -1,0 +1,148 @@
+# ============================================================================
+# Makefile : woodruff_cem implementation flow
+# ============================================================================
+
+SHELL        := /bin/bash
+PROJECT_ROOT := $(abspath .)
+BUILD        := $(PROJECT_ROOT)/build/flow
+RESULTS      := $(BUILD)/results
+LOGS         := $(BUILD)/logs
+REPORTS      := $(BUILD)/reports
+STAMPS       := $(BUILD)/stamps
+
+export PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+export NUM_CORES    ?= 8
+export TMPDIR       ?= /tmp
+export PROJECT_ROOT RESULTS LOGS REPORTS
+
+include flow/config.mk
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+              WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base
+ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
+STAGE_TCL   := flow/load.tcl flow/report.tcl
+
+.PHONY: all platform synth floorplan pdn place ci-flow check-floorplan check-floorplan-faults early clean FORCE
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the content of its inputs or settings changes, never on
+# a file's date alone.
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@{ for f in $($*_INPUTS); do md5sum < $$f; done; echo '$($*_SETTINGS)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+
+platform_INPUTS   = flow/platform/make_platform.py $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/*.mk $(FLOW_HOME)/platforms/ihp-sg13g2/*.tcl)
+platform_SETTINGS = $(FLOW_HOME)
+
+platform: $(PLATFORM_DIR)/settings.tcl
+
+$(PLATFORM_DIR)/settings.tcl: $(STAMPS)/platform.md5
+	python3 flow/platform/make_platform.py --stock $(FLOW_HOME)/platforms/ihp-sg13g2 --out $(PLATFORM_DIR)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth_INPUTS   = $(VERILOG_FILES) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
+synth_SETTINGS = $(VERILOG_FILES) $(VERILOG_TOP_PARAMS) $(SYNTH_HDL_FRONTEND) $(ABC_AREA) \
+                 $(ABC_CLOCK_PERIOD_IN_PS) $(LIB_FILES) $(ADDITIONAL_LEFS)
+
+synth: $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.md5 $(PLATFORM_DIR)/settings.tcl
+	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	$(ORFS) clean_synth
+	set -o pipefail; /usr/bin/time -f 'synth %e s' $(ORFS) synth 2>&1 | tail -n 40
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/1_synth_stat.txt
+
+# ============================================================================
+# Floorplan and power grid
+# ============================================================================
+
+floorplan_INPUTS   = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl \
+                     $(STAGE_TCL) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
+floorplan_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(COEFFICIENT_GAP) \
+                     $(CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
+pdn_INPUTS         = $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_TCL) $(PLATFORM_DIR)/pdn.tcl
+
+floorplan: $(RESULTS)/2_1_floorplan.odb
+pdn: $(RESULTS)/2_2_pdn.odb
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5 $(RESULTS)/1_synth.v
+	$(call run_stage,floorplan,2_1_floorplan)
+
+$(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn.md5 $(RESULTS)/2_1_floorplan.odb
+	$(call run_stage,pdn,2_2_pdn)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(SDC_FILES)
+global_place_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
+                        $(MAX_UTILIZATION_REPAIR)
+detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
+detail_place_SETTINGS = $(SETUP_MARGIN_PLACE)
+
+place: $(RESULTS)/3_2_detail_place.odb
+
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5 $(RESULTS)/2_2_pdn.odb
+	$(call run_stage,global_place,3_1_global_place)
+
+$(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place.md5 $(RESULTS)/3_1_global_place.odb
+	$(call run_stage,detail_place,3_2_detail_place)
+
+define run_stage
+	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	set -o pipefail; /usr/bin/time -f '$(2) %e s %M kB' $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E '^(\[ERROR|Error|$(2) |stage )' || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+	@test -s $@
+endef
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
+FAULTY_DB := $(BUILD)/check_faults/faulty.odb
+
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|NOTE|check_floorplan|Error)'
+	@grep -q '^check_floorplan: PASS' $(LOGS)/check_floorplan.log
+
+# The check must fail on a database with planted faults, each on its own item
+check-floorplan-faults: $(CHECK_DB)
+	@mkdir -p $(dir $(FAULTY_DB)) $(LOGS)
+	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
+	! CHECK_DB=$(FAULTY_DB) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
+	@grep -E '^FAIL' $(LOGS)/check_floorplan_faulty.log
+	@for item in macro_orientation macro_pins pin_sides scan_chain supply_nets; do \
+	  grep -q "^FAIL  $$item " $(LOGS)/check_floorplan_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+
+early: $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	set -o pipefail; signoff run signoff/woodruff_cem.toml --early $(CHECK_DB) 2>&1 | tee $(LOGS)/signoff_early.log | tail -n 40
+
+ci-flow: $(RESULTS)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/3_1_global_place.odb
+	$(MAKE) --no-print-directory early CHECK_DB=$(RESULTS)/3_1_global_place.odb
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/orfs

@@ -1,0 +1,537 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+load_views
+read_db $::env(CHECK_DB)
+source $platform_rc
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+set halo   [expr {$::env(MACRO_HALO) * $dbu}]
+set gap    [expr {$::env(COEFFICIENT_GAP) * $dbu}]
+set failed 0
+
+proc verdict {ok item detail} {
+  puts [format "%-5s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr ::failed
+  }
+}
+
+proc um {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# A globally placed database is legalized in memory, so that halos,
+# utilization and the rails are judged on the cells' final rows
+if {[catch {check_placement} message]} {
+  puts "NOTE  legalized in memory: $message"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+
+# ============================================================================
+# Routing and grid layers
+# ============================================================================
+
+verdict [expr {$platform_signal_layers eq {Metal2 Metal5}}] signal_layers $platform_signal_layers
+verdict [expr {$platform_grid_layers eq {Metal1 TopMetal1}}] grid_layers $platform_grid_layers
+set fastroute [exec cat $platform_fastroute]
+verdict [regexp {set_routing_layers -signal Metal2-Metal5} $fastroute] route_layers \
+  "global routing set to Metal2-Metal5"
+
+set grid_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] ni $grid_layers} {
+        lappend grid_layers [$layer getName]
+      }
+    }
+  }
+}
+set allowed {Metal1 Via1 Via2 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}
+set foreign {}
+foreach layer $grid_layers {
+  if {$layer ni $allowed} {
+    lappend foreign $layer
+  }
+}
+verdict [expr {[llength $grid_layers] && ![llength $foreign]}] grid_shapes \
+  "layers [lsort $grid_layers][expr {[llength $foreign] ? ", not allowed: $foreign" : ""}]"
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+  } elseif {![regexp {sg13g2_(fill|decap)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $size}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+set target $::env(TARGET_UTILIZATION)
+set tolerance $::env(UTILIZATION_TOLERANCE)
+verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
+  [format "%.1f%% (target %s +- %s)" $utilization $target $tolerance]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Expected place of each SRAM: core x offset (um), row and orientation
+set macro_plan {
+  {{u_klystron[./]u_table[./]u_macro}                                RM_IHPSG13_1P_512x32_c2_bm_bist 60   above  R0 S}
+  {{g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   top    R0 S}
+  {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1077 top    R0 S}
+  {{g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   bottom MX N}
+  {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1077 bottom MX N}
+  {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  760  above  MX N}
+  {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  760  below  R0 S}
+}
+set centre [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set tolerance_dbu [expr {1.0 * $dbu}]
+
+# Side of the macro that holds its signal pins, from the LEF and orientation
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set total 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [$iterm getBBox]
+    set total [expr {$total + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  return [expr {$mean < ([$box yMin] + [$box yMax]) / 2.0 ? "S" : "N"}]
+}
+
+set macros {}
+foreach entry $macro_plan {
+  lassign $entry pattern master x_offset row orientation facing
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master &&
+        [regexp "(^|\[./\])${pattern}\$" [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    verdict 0 macro "$pattern: [llength $found] instances of $master"
+    continue
+  }
+  set inst [lindex $found 0]
+  lappend macros $inst
+  set box [$inst getBBox]
+  switch $row {
+    top    { set expected_y [expr {[$core yMax] - [$box getDY]}] }
+    bottom { set expected_y [$core yMin] }
+    above  { set expected_y [expr {$centre + $gap / 2.0}] }
+    below  { set expected_y [expr {$centre - $gap / 2.0 - [$box getDY]}] }
+  }
+  set expected_x [expr {[$core xMin] + $x_offset * $dbu}]
+  set name [plain_name $inst]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                    [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  verdict [expr {$inside && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] macro_legal \
+    "$name inside the core, [$inst getPlacementStatus]"
+  verdict [expr {abs([$box xMin] - $expected_x) <= $tolerance_dbu &&
+                 abs([$box yMin] - $expected_y) <= $tolerance_dbu}] macro_place \
+    "$name at ([um [expr {[$box xMin] - [$core xMin]}]], [um [expr {[$box yMin] - [$core yMin]}]]) in the core, $row"
+  verdict [expr {[$inst getOrient] eq $orientation}] macro_orientation "$name [$inst getOrient], expected $orientation"
+  set side [pin_side $inst]
+  verdict [expr {$side eq $facing}] macro_pins "$name pins face $side, expected $facing"
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $macros} {
+    verdict 0 macro "[plain_name $inst] is not in the plan"
+  }
+}
+
+# ============================================================================
+# Halos and the coefficient gap
+# ============================================================================
+
+proc distance {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [expr {max($dx, $dy)}]
+}
+
+set coefficients {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    lappend coefficients $inst
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [lindex $macros $i]
+    set b [lindex $macros $j]
+    set space [distance [$a getBBox] [$b getBBox]]
+    if {$a in $coefficients && $b in $coefficients} {
+      verdict [expr {abs($space - $gap) <= 0.05 * $dbu}] coefficient_gap "[um $space] um between the coefficient SRAMs"
+    } else {
+      verdict [expr {$space >= $halo}] macro_spacing "[um $space] um, [plain_name $a] to [plain_name $b]"
+    }
+  }
+}
+
+if {[llength $coefficients] == 2} {
+  lassign $coefficients a b
+  set low  [expr {[[$a getBBox] yMin] < [[$b getBBox] yMin] ? $a : $b}]
+  set high [expr {$low eq $a ? $b : $a}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMin] <= [[$low getBBox] yMax] && [$box yMax] >= [[$high getBBox] yMin] &&
+        [$box xMin] <= [[$low getBBox] xMin] && [$box xMax] >= [[$low getBBox] xMax]} {
+      set covered 1
+    }
+  }
+  verdict $covered gap_blockage "hard placement blockage over the coefficient gap"
+}
+
+# Standard cells clear of every halo
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [plain_name $inst]]
+}
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1 name
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      incr intruders
+      set example "[plain_name $inst] near $name"
+      break
+    }
+  }
+}
+verdict [expr {$intruders == 0}] halos "$intruders cells inside a ${::env(MACRO_HALO)} um halo $example"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc macro_box {pattern} {
+  foreach inst $::macros {
+    if {[regexp $pattern [plain_name $inst]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "no macro $pattern"
+}
+
+set north_west [macro_box {g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram}]
+set north_east [macro_box {g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram}]
+set south_east [macro_box {g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram}]
+
+# Edge and span for each port group: edge, low and high coordinate along it
+set pin_plan [list \
+  {drive_*}                                   [list W [expr {$centre - 150 * $dbu}] $centre] \
+  {emu0_*}                                    [list E $centre [expr {[$north_east yMin] - $halo}]] \
+  {emu1_*}                                    [list E [expr {[$south_east yMax] + $halo}] $centre] \
+  {ahb_* clk_* rst_* scan_* test_mode}        [list N [$north_west xMax] [$north_east xMin]] \
+]
+
+proc pin_edge {box} {
+  global die
+  if {[$box xMin] <= [$die xMin]} { return W }
+  if {[$box xMax] >= [$die xMax]} { return E }
+  if {[$box yMin] <= [$die yMin]} { return S }
+  if {[$box yMax] >= [$die yMax]} { return N }
+  return inside
+}
+
+set misplaced {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr ports
+  set name [$bterm getName]
+  set rule ""
+  foreach {patterns span} $pin_plan {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set rule $span
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {$rule eq "" || ![llength $pins]} {
+    lappend misplaced "$name (no rule or no pin)"
+    continue
+  }
+  lassign $rule edge low high
+  set box [[lindex $pins 0] getBBox]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set along [expr {$edge in {W E} ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+  if {[pin_edge $box] ne $edge || $along < $low || $along > $high || $layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    lappend misplaced "$name ([pin_edge $box] [um $along] $layer)"
+  }
+}
+verdict [expr {![llength $misplaced]}] pin_sides "$ports ports, misplaced: [lrange $misplaced 0 4]"
+
+# Supply pins on TopMetal1 alone
+foreach net {VDD VSS} {
+  set layers {}
+  set supply [$block findNet $net]
+  if {$supply ne "NULL"} {
+    foreach bterm [$supply getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $layers] && [lsort -unique $layers] eq "TopMetal1"}] supply_pins \
+    "$net pins on [lsort -unique $layers]"
+}
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend open_supplies "[plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $open_supplies]}] supply_nets \
+  "[llength $open_supplies] supply pins off VDD and VSS [lrange $open_supplies 0 2]"
+
+foreach net {VDD VSS} {
+  set status [catch {check_power_grid -net $net -error_file $::env(REPORTS)/check_power_grid_$net.rpt} message]
+  verdict [expr {$status == 0}] grid_$net [expr {$status ? $message : "every instance reaches the grid"}]
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Loads of a net, looking through buffers inserted by repair
+proc scan_loads {net pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq $pin && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_loads $next $pin]
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL" && [reaches_port $next $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set flops [scan_flops]
+array set on_chain {}
+set chains 0
+set chain_count [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_FABRIC)}]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set clock [expr {$index < $::env(SCAN_CHAINS_CORE) ? "clk_core" : "clk_fabric"}]
+  set port_in [$block findBTerm "scan_in\[$index\]"]
+  if {$port_in eq "NULL" || [$port_in getNet] eq "NULL"} {
+    verdict 0 scan_chain "scan_in\[$index\] missing"
+    continue
+  }
+  set net [$port_in getNet]
+  set length 0
+  set problem ""
+  set last ""
+  while {1} {
+    set next [scan_loads $net SCD]
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} {
+      set problem "forks after $length flops"
+      break
+    }
+    set last [lindex $next 0]
+    if {[info exists on_chain($last)]} {
+      set problem "[plain_name $last] is on two chains"
+      break
+    }
+    set on_chain($last) $index
+    set root [clock_root [$last findITerm CLK]]
+    if {$root ne $clock} {
+      set problem "[plain_name $last] is clocked from $root"
+      break
+    }
+    incr length
+    set net [[$last findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set problem "[plain_name $last] has no output"
+      break
+    }
+  }
+  if {$problem eq "" && ($last eq "" || ![reaches_port $net "scan_out\[$index\]"])} {
+    set problem "does not reach scan_out\[$index\]"
+  }
+  if {$problem eq "" && [is_first_sync_stage $last]} {
+    set problem "ends on the synchroniser stage [plain_name $last]"
+  }
+  verdict [expr {$problem eq ""}] scan_chain "chain $index on $clock, $length flops $problem"
+  if {$problem eq ""} {
+    incr chains
+  }
+}
+verdict [expr {$chains == $chain_count}] scan_chains "$chains of $chain_count chains whole"
+verdict [expr {[array size on_chain] == [llength $flops]}] scan_coverage \
+  "[array size on_chain] of [llength $flops] scan flops on a chain"
+
+set plain_flops 0
+set enable [[$block findBTerm scan_en] getNet]
+set free_enables 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[$master findMTerm SCD] eq "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+    incr plain_flops
+  }
+}
+foreach inst $flops {
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    incr free_enables
+  } elseif {$net ne $enable} {
+    # Repair may buffer the enable
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set reached 0
+    while {$driver ne ""} {
+      set input [[$driver findITerm A] getNet]
+      if {$input eq $enable} {
+        set reached 1
+        break
+      }
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {!$reached} {
+      incr free_enables
+    }
+  }
+}
+verdict [expr {$plain_flops == 0}] scan_flops "$plain_flops flops without scan"
+verdict [expr {$free_enables == 0}] scan_enable "$free_enables scan enables off scan_en"
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Every object query of the SDC must match something
+set empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command strict_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [strict_COMMAND {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      lappend ::empty_queries "COMMAND $args"
+    }
+    return $found
+  }]
+}
+foreach mode {func} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/woodruff_cem_$mode.sdc
+}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command ""
+  rename strict_$command $command
+}
+verdict [expr {![llength $empty_queries]}] sdc_matches "[llength $empty_queries] queries match nothing [lrange $empty_queries 0 2]"
+
+# Inputs bounded by set_max_delay alone are asynchronous and carry no input
+# delay on purpose
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set constraints [string map [list "\\\n" " "] [exec cat $written]]
+set asynchronous [regexp -all -inline -line {^set_max_delay .*-from +\[get_ports +\{?([^\]\}]+)\}?\]} $constraints]
+file delete $written
+
+estimate_parasitics -placement
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [sta::redirect_string_end]
+set findings {}
+foreach line [split $setup_report "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [lsearch -exact $asynchronous $line] >= 0} continue
+  if {[regexp {input ports? missing set_input_delay} $line]} continue
+  lappend findings $line
+}
+verdict [expr {![llength $findings]}] constrained "check_setup: [lrange $findings 0 5]"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failed} {
+  puts "check_floorplan: FAIL ($failed)"
+  exit 1
+}
+puts "check_floorplan: PASS"

@@ -1,0 +1,66 @@
+# ============================================================================
+# load.tcl : read views, corners, a database and the constraints
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/settings.tcl
+
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+# ============================================================================
+# Views
+# ============================================================================
+
+proc load_views {} {
+  global platform_tech_lef platform_cell_lef
+  read_lef $platform_tech_lef
+  read_lef $platform_cell_lef
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+proc load_design {source} {
+  global platform_rc platform_dont_use
+  load_views
+  if {[file extension $source] eq ".v"} {
+    read_verilog $source
+    link_design $::env(DESIGN_NAME)
+  } else {
+    read_db $source
+  }
+  source $platform_rc
+  set_dont_use $platform_dont_use
+  read_constraints
+}
+
+# The flow times the functional mode with scan_en and test_mode free, so the
+# shift paths get repaired too. Sign-off holds them by case analysis per mode.
+proc read_constraints {} {
+  read_sdc $::env(PROJECT_ROOT)/constraints/woodruff_cem_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
+# ============================================================================
+# Stage timer
+# ============================================================================
+
+set stage_start [clock seconds]
+
+proc finish_stage {name} {
+  global stage_start results
+  global_connect
+  write_db $results/$name.odb
+  puts "stage $name [expr {[clock seconds] - $stage_start}] s"
+}

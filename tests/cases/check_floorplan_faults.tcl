@@ -1,0 +1,51 @@
+# ============================================================================
+# check_floorplan_faults.tcl : placed database with planted floorplan faults
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+load_views
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# Pipeline 0 coefficient SRAM turned to face away from its pipeline
+foreach inst [$block getInsts] {
+  if {[regexp {g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro$} [plain_name $inst]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# A drive pin moved to the east edge
+set pin [lindex [[$block findBTerm "drive_i\[0\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+set width [expr {[$box xMax] - [$box xMin]}]
+set bottom [$box yMin]
+set top [$box yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] $top
+
+# Chain 3 broken at its tenth flop
+set net [[$block findBTerm "scan_in\[3\]"] getNet]
+for {set i 0} {$i < 10} {incr i} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set flop [$iterm getInst]
+    }
+  }
+  set net [[$flop findITerm Q] getNet]
+}
+[$flop findITerm SCD] disconnect
+
+# One cell off the ground net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} {
+    [$inst findITerm VSS] disconnect
+    break
+  }
+}
+
+write_db $::env(FAULTY_DB)
