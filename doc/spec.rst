@@ -156,7 +156,7 @@ the write of K[n], and because d is 1 to 255, no tap read meets the write of a
 later sample on the same address.
 
 The circulator history of each pipeline is a 256 x 32 two-port SRAM with 32
-entries per cavity, at address {c mod 4, n mod 32} (bits 7:5 unused and zero).
+entries per cavity, at address {0, c mod 4, n mod 32} (bit 7 unused and zero).
 Port B reads v_r[n - r] at offset 0 of the cavity's slot, and port A writes v_r[n]
 at the end of offset 11 (section 3.6). With r = 1 the next step reads that entry
 at offset 16, so the loop from read to write takes 11 cycles of the 15 allowed.
@@ -496,7 +496,11 @@ clock to output and wires              -1.170
 logic                                  5.500
 =====================================  ==========
 
-A 16 x 16 multiply takes about 6.8 ns and is split over two stages. SRAM read
+A 16 x 16 multiply takes about 6.8 ns and is split over two stages. The first
+stage selects the operands and reduces the partial products to two rows, and the
+second adds the rows of the complex sum. A split into two 16 x 8 products does
+not fit, because the final adder of a 16 x 8 product is nearly as slow as that of
+the full product. SRAM read
 data leaves the macros late at the slow corner (2P 256x32 about 5.3 ns, 64x64
 5.2 ns, 512x32 6.4 ns after the clock), so every read port is captured by a
 register at its pins with no logic between. SRAM inputs come from a register
