@@ -58,7 +58,7 @@
       "+test=errors +seed=3",
       "+test=drops +seed=4",
       "+test=extremes +seed=5",
-      "+test=review +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=clears +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_fabric +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -1640,10 +1640,10 @@ module woodruff_cem_tb;
     endtask
 
     // ==========================================================================
-    // Second review cases
+    // Clears at the release
     // ==========================================================================
 
-    task automatic test_review();
+    task automatic test_clears();
       power_up();
       load_table(1'b0);
       load_coefficients(COEFFICIENTS_MODERATE, 1'b0);
@@ -2071,7 +2071,7 @@ module woodruff_cem_tb;
       "errors":       bench.test_errors();
       "drops":        bench.test_drops();
       "extremes":     bench.test_extremes();
-      "review":       bench.test_review();
+      "clears":       bench.test_clears();
       "reset_fabric": bench.test_reset_fabric();
       "reset_core":   bench.test_reset_core();
       "reset_both":   bench.test_reset_both();
