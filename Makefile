@@ -26,7 +26,7 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn place ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: all platform synth floorplan pdn place ci-flow check-floorplan check-floorplan-faults early image clean FORCE
 all: place
 
 # ============================================================================
@@ -96,7 +96,7 @@ global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.t
 global_place_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
                         $(MAX_UTILIZATION_REPAIR)
 detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
-detail_place_SETTINGS = $(SETUP_MARGIN_PLACE)
+detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR)
 
 place: $(RESULTS)/3_2_detail_place.odb
 
@@ -143,6 +143,21 @@ ci-flow: $(RESULTS)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/3_1_global_place.odb
 	$(MAKE) --no-print-directory early CHECK_DB=$(RESULTS)/3_1_global_place.odb
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+IMAGE_DB  ?= $(RESULTS)/3_2_detail_place.odb
+IMAGE_PNG ?= runs/woodruff_cem_placed.png
+
+image: $(IMAGE_DB) flow/layout_image.py
+	@mkdir -p $(BUILD)/image $(dir $(IMAGE_PNG))
+	$(OPENROAD) <(echo "read_db $(IMAGE_DB); write_def $(BUILD)/image/layout.def") > $(LOGS)/image.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/image/layout.def \
+	  -rd "lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd image=$(IMAGE_PNG) >> $(LOGS)/image.log 2>&1
+	@test -s $(IMAGE_PNG)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/orfs

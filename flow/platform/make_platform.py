@@ -13,8 +13,11 @@ import sys
 # ----------------------------------------------------------------------------
 
 # Added to the stock don't-use list. Tri-state drivers have no use in a
-# standard-cell block, and delay cells are kept for hold repair alone.
+# standard-cell block, and delay cells are kept for hold repair alone. The
+# weakest buffer is kept for hold repair too, because fanout repair strings
+# it into slow chains on high-fanout nets.
 DONT_USE_EXTRA = [
+    "sg13g2_buf_1",
     "sg13g2_ebufn_2", "sg13g2_ebufn_4", "sg13g2_ebufn_8",
     "sg13g2_einvn_2", "sg13g2_einvn_4", "sg13g2_einvn_8",
     "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1",
