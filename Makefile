@@ -139,10 +139,13 @@ early: $(CHECK_DB)
 	@mkdir -p $(LOGS)
 	set -o pipefail; signoff run signoff/woodruff_cem.toml --early $(CHECK_DB) 2>&1 | tee $(LOGS)/signoff_early.log | tail -n 40
 
+# Every check runs, and the target fails if any of them failed
 ci-flow: $(RESULTS)/3_1_global_place.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
-	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/3_1_global_place.odb
-	$(MAKE) --no-print-directory early CHECK_DB=$(RESULTS)/3_1_global_place.odb
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$< || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$< || status=1; \
+	$(MAKE) --no-print-directory early CHECK_DB=$< || status=1; \
+	exit $$status
 
 # ============================================================================
 # Layout picture
