@@ -62,7 +62,9 @@
       "+test=reset_fabric +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_core +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_sweep +seed=10"
+      "+test=reset_sweep +seed=10",
+      "+test=index_edges +seed=11",
+      "+test=drop_count +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -258,6 +258,9 @@ module woodruff_cem_tb;
   longint        next_drive_edge = -1;
   gate_t         core_gate = GATE_RESET;
 
+  // First edge at which a drive is counted after a core reset, or -1
+  longint        counted_from_edge = -1;
+
   expected_t      expected [longint];
   cavity_output_t hold_value [2];
   int             hold_cavity [2];
@@ -413,6 +416,11 @@ module woodruff_cem_tb;
     cavity_output_t outputs [8];
     drive_event_t   event_now;
     offer_t         outcome;
+
+    if (core_gate == GATE_RESET && counted_from_edge >= 0 && at_edge >= counted_from_edge) begin
+      core_gate = GATE_CLOSED;
+      counted_from_edge = -1;
+    end
 
     drive_valid = 1'b0;
     drive_i = 16'($urandom());
@@ -934,6 +942,13 @@ module woodruff_cem_tb;
       drive_event_t item;
       item.gap = gap;
       item.value = drive_value(kind);
+      drive_plan.push_back(item);
+    endtask
+
+    task automatic plan_value(int gap, complex_t value);
+      drive_event_t item;
+      item.gap = gap;
+      item.value = value;
       drive_plan.push_back(item);
     endtask
 
@@ -2030,6 +2045,196 @@ module woodruff_cem_tb;
       resume_and_check(10);
     endtask
 
+    // ==========================================================================
+    // Table index edges
+    // ==========================================================================
+
+    function automatic longint square_root(longint value);
+      longint root;
+      root = longint'($floor($sqrt(real'(value))));
+      while (root * root > value)
+        root--;
+      while ((root + 1) * (root + 1) <= value)
+        root++;
+      return root;
+    endfunction
+
+    // A drive whose power is less than 'window' below, or 'window' at or
+    // above, a multiple of 2^22 where the table index steps (1 to 511)
+    function automatic complex_t edge_drive(longint window, bit below);
+      complex_t value;
+      longint   boundary;
+      longint   first;
+      longint   second;
+      longint   power;
+      forever begin
+        boundary = longint'(random_range(1, 511)) <<< 22;
+        first = square_root(boundary);
+        first = longint'(random_range(0, first > 32767 ? 32767 : int'(first)));
+        second = square_root(boundary - first * first);
+        if (!below && second * second + first * first < boundary)
+          second++;
+        if (below && second * second + first * first == boundary)
+          second--;
+        if (second < 0 || second > 32767)
+          continue;
+        power = first * first + second * second;
+        if (below ? (power < boundary && boundary - power <= window)
+                  : (power >= boundary && power - boundary < window))
+          break;
+      end
+      value.re = shortint'($urandom_range(1, 0) ? -first : first);
+      value.im = shortint'($urandom_range(1, 0) ? -second : second);
+      if ($urandom_range(1, 0))
+        value = '{re: value.im, im: value.re};
+      return value;
+    endfunction
+
+    // CAVITY writes with the unused bits set read back with them clear
+    task automatic cavity_unused_bits();
+      bit [31:0] word;
+      for (int g = 0; g < 8; g++) begin
+        word = cavity_word(g % 4 == 0 ? 1 : random_range(1, 40), random_range(1, 32));
+        word = word | (g == 0 ? 32'hFFC0_FF00 : ($urandom() & 32'hFFC0_FF00));
+        host_check(1'b1, 16'(ADDRESS_CAVITY + 4 * g), word, 3'd2, "cavity with unused bits");
+        host_check(1'b0, 16'(ADDRESS_CAVITY + 4 * g), 32'd0, 3'd2, "cavity unused bits readback");
+      end
+    endtask
+
+    task automatic test_index_edges();
+      longint below_windows [4] = '{2048, 256, 16, 4};
+      longint above_windows [4] = '{2048, 256, 16, 1};
+      longint window;
+
+      power_up();
+      load_table(1'b0);
+      for (int i = 1; i < 512; i++)
+        if (model.table_word[i] == model.table_word[i - 1])
+          fail($sformatf("testbench: table entries %0d and %0d are equal", i - 1, i));
+      load_coefficients(COEFFICIENTS_MODERATE, 1'b0);
+
+      note("CAVITY writes with unused bits set");
+      cavity_unused_bits();
+      release_update(32'd0);
+
+      // Drives just below and just above each side of an index step, in
+      // windows from 2^11 down to the closest sums of two squares
+      note("drives at table index steps");
+      for (int i = 0; i < 240; i++) begin
+        window = (i % 2 == 0) ? below_windows[(i / 2) % 4] : above_windows[(i / 2) % 4];
+        plan_value(16, edge_drive(window, i % 2 == 0));
+      end
+      wait_outputs_done();
+      check_drops();
+
+      // Unused bits again, on a keep update
+      request_update(1'b0);
+      cavity_unused_bits();
+      release_update(32'd0);
+      for (int i = 0; i < 24; i++)
+        plan_value(16, edge_drive(64'd2048, i % 2 == 0));
+      wait_outputs_done();
+      check_drops();
+    endtask
+
+    // ==========================================================================
+    // Drop count range and the end of a core reset
+    // ==========================================================================
+
+    // A DROPS read while drives are being dropped lies between the counts
+    // before and after the transfer
+    task automatic drops_while_counting();
+      int unsigned count_before;
+      bit          error;
+      bit [31:0]   data;
+      count_before = model.drops;
+      host_access(1'b0, ADDRESS_DROPS, 32'd0, error, data);
+      if (error)
+        fail("DROPS read refused while counting");
+      else if (data < count_before || data > model.drops)
+        fail($sformatf("DROPS read 0x%08h while counting, expected %0d to %0d", data, count_before, model.drops));
+    endtask
+
+    task automatic drops_burst(int count, int reads);
+      stream(count, 1, DRIVE_FULL);
+      for (int i = 0; i < reads; i++) begin
+        repeat (count / (reads + 1)) @(negedge clk_core);
+        drops_while_counting();
+      end
+      wait_outputs_done();
+      check_drops();
+      note($sformatf("drop count %0d", model.drops));
+    endtask
+
+    // drive_valid held high across the end of a core reset. Drives are
+    // counted from the first edge after the core reset ends, which is the
+    // third edge after rst_core_n rises through the two-stage synchroniser
+    // and the first when test_mode bypasses it.
+    task automatic reset_under_drive(bit bypass);
+      longint    release_edge;
+      bit        error;
+      bit [31:0] data;
+
+      wait_quiet();
+      test_mode = bypass;
+      stream(400, 1, DRIVE_FULL);
+      repeat (random_range(20, 40)) @(negedge clk_core);
+      core_reset_assert();
+      core_reset_release(RESET_MINIMUM, FIRST_NONE);
+      release_edge = core_edge;
+      counted_from_edge = release_edge + (bypass ? 2 : 3);
+      wait_outputs_done();
+
+      // The bypass select is evaluated by this simulator only with the
+      // synchroniser flops, so with test_mode set the release can reach the
+      // core one edge late. The drive of the first edge may be counted or not.
+      if (bypass) begin
+        wait_status(32'h2, 32'h0, "CORE_RESET = 0 in test mode");
+        host_access(1'b0, ADDRESS_DROPS, 32'd0, error, data);
+        if (error)
+          fail("DROPS read refused after the core reset in test mode");
+        else if (data != model.drops && data != model.drops + 1)
+          fail($sformatf("DROPS read %0d after a core reset in test mode, expected %0d or %0d",
+                         data, model.drops + 1, model.drops));
+        else
+          model.drops = data;
+      end
+      note($sformatf("rst_core_n rose after edge %0d, %0d drives counted", release_edge, model.drops));
+      core_reset_recover();
+      check_drops();
+      wait_quiet();
+      test_mode = 1'b0;
+    endtask
+
+    task automatic test_drop_count();
+      power_up();
+      load_table(1'b0);
+      load_coefficients(COEFFICIENTS_MODERATE, 1'b0);
+
+      // Frozen after power-up, so every drive is dropped
+      note("drop count past 2^13 and up to saturation");
+      drops_burst(8300, 2);
+      drops_burst(24500, 4);
+      drops_burst(32700, 4);
+      drops_burst(100, 0);
+      if (model.drops != 65535)
+        fail($sformatf("testbench: drop count %0d after 65,600 drops", model.drops));
+      drops_burst(50, 1);
+      host_check(1'b1, ADDRESS_DROPS, 32'hFFFF_FFFF, 3'd2, "drops clear");
+      check_drops();
+      drops_burst(10, 0);
+
+      note("drive_valid held across the end of a core reset");
+      reset_under_drive(1'b0);
+      reset_under_drive(1'b0);
+
+      note("the same with test_mode = 1 and scan_en = 0");
+      reset_under_drive(1'b1);
+      reset_under_drive(1'b1);
+
+      resume_and_check(12);
+    endtask
+
   endclass
 
   procedures bench;
@@ -2076,6 +2281,8 @@ module woodruff_cem_tb;
       "reset_core":   bench.test_reset_core();
       "reset_both":   bench.test_reset_both();
       "reset_sweep":  bench.test_reset_sweep();
+      "index_edges":  bench.test_index_edges();
+      "drop_count":   bench.test_drop_count();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
