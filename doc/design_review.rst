@@ -117,18 +117,18 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Steps after a clear are numbered m = 1, 2 and so on, m travels with
        its pass, and the masks are d > m and r >= m (specification 3.1, 3.3).
-     - bench ``review``
+     - bench ``clears``
    * - R2
      - A clear waited for the next drive sample and was lost when a second
        update with keep was requested before it.
      - high
      - The clear is carried out when the core sees the release, before FROZEN
        falls (specification 4.1).
-     - bench ``review``
+     - bench ``clears``
    * - R3
      - A fabric reset during a frozen keep-state update set CLEAR_STATE, but
        the core had already sampled it at the freeze and kept the states.
      - high
      - CLEAR_STATE is synchronised and sampled at the release, and the
        release write leaves it unchanged (specification 4.1, 5.1).
-     - bench ``review``
+     - bench ``clears``

@@ -413,10 +413,13 @@ test enable (SCE). They gate:
 8.1 Outline
 -----------
 
-The trial outline is 1,840 x 1,228 um of core, 1.5:1 with the long side west to
-east. It is derived from the planned area at 52% utilization, where utilization
-is standard-cell area after scan and global placement, without fill and decap,
-plus macro area, over core area.
+The core is 1,908 x 1,272 um (2,426,976 um2), 1.5:1 with the long side west to
+east, sized for 52% utilization. Utilization is standard-cell area after scan and
+global placement, without fill and decap, plus macro area, over core area. The
+plan's trial outline of 1,840 x 1,228 um rested on an estimate of 610,000 um2 of
+standard cells. The first placement on that outline (run P1 in the run records)
+measured 694,946 um2, which gave 55.8%, so the outline was recomputed from the
+measured area.
 
 =================================================  =====  ============
 item                                               count  area (um2)
@@ -424,18 +427,20 @@ item                                               count  area (um2)
 RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34   1      79,720
 RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97   4      385,066
 RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36     2      100,978
-standard cells after scan (estimate)                      610,000
-total                                                     1,175,764
-core at 52%                                               2,261,085
+standard cells after scan and global placement            694,946
+total                                                     1,260,710
+core at 52%                                               2,424,442
 =================================================  =====  ============
 
-At 1.5:1 the core is sqrt(2,261,085 / 1.5) = 1,228 um high and 1,842 um wide. At
-RTL freeze the outline is recomputed from the measured cell area and fixed.
+At 1.5:1 the core is sqrt(2,424,442 / 1.5) = 1,271 um high and 1,907 um wide,
+rounded up to 1,272 x 1,908 um. The outline is fixed at RTL freeze.
 
 8.2 Macro placement
 -------------------
 
-The floor follows the data flow from the drive on the west to the east bus. Every
+The floor follows the data flow from the drive on the west to the east bus.
+Places are core x coordinates in um. The west SRAMs stand 60 um from the west
+edge and the circulators 60 um from the east edge. Every
 macro keeps its long side west to east (R0 or MX), so none walls off that flow and
 signals may cross the macros on Metal5. The SRAM signal pins are on one long edge,
 which faces the logic that uses it.
@@ -444,11 +449,11 @@ which faces the logic that uses it.
 macro                                   place                                  orient
 ======================================  =====================================  ======
 pipeline 0 waveguide                    north edge, x 60 to 763                R0
-pipeline 0 circulator                   north edge, x 1,077 to 1,780           R0
+pipeline 0 circulator                   north edge, x 1,145 to 1,848           R0
 pipeline 1 waveguide                    south edge, x 60 to 763                MX
-pipeline 1 circulator                   south edge, x 1,077 to 1,780           MX
-pipeline 0 coefficients                 above the centre line, x 760 to 1,545  MX
-pipeline 1 coefficients                 below the centre line, x 760 to 1,545  R0
+pipeline 1 circulator                   south edge, x 1,145 to 1,848           MX
+pipeline 0 coefficients                 above the centre line, x 794 to 1,578  MX
+pipeline 1 coefficients                 below the centre line, x 794 to 1,578  R0
 klystron table                          above the centre line, x 60 to 477     R0
 ======================================  =====================================  ======
 
@@ -466,7 +471,7 @@ The drive pins are on the west edge just below the centre line, beside the
 klystron logic. ``emu0_*`` pins are on the east edge in the north half and
 ``emu1_*`` in the south half, clear of the corner macros. The AHB-Lite, clock,
 reset, scan and ``test_mode`` pins are on the north edge in the gap between the
-pipeline 0 waveguide and circulator (x 763 to 1,077).
+pipeline 0 waveguide and circulator (x 763 to 1,145).
 
 8.4 Power grid
 --------------

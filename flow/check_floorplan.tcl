@@ -101,11 +101,11 @@ verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
 set macro_plan {
   {{u_klystron[./]u_table[./]u_macro}                                RM_IHPSG13_1P_512x32_c2_bm_bist 60   above  R0 S}
   {{g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   top    R0 S}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1077 top    R0 S}
+  {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1145 top    R0 S}
   {{g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   bottom MX N}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1077 bottom MX N}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  760  above  MX N}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  760  below  R0 S}
+  {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1145 bottom MX N}
+  {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  794  above  MX N}
+  {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  794  below  R0 S}
 }
 set centre [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set tolerance_dbu [expr {1.0 * $dbu}]

@@ -45,8 +45,8 @@ export ABC_AREA               = 1
 # Floorplan
 # ============================================================================
 
-export CORE_WIDTH      = 1840
-export CORE_HEIGHT     = 1228
+export CORE_WIDTH      = 1908
+export CORE_HEIGHT     = 1272
 export CORE_MARGIN     = 10
 export MACRO_HALO      = 40
 export COEFFICIENT_GAP = 10

@@ -12,15 +12,15 @@ set macro_plan {
   {{g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}
       RM_IHPSG13_2P_256x32_c2_bm_bist  60    top           R0}
   {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  1077  top           R0}
+      RM_IHPSG13_2P_256x32_c2_bm_bist  1145  top           R0}
   {{g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}
       RM_IHPSG13_2P_256x32_c2_bm_bist  60    bottom        MX}
   {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  1077  bottom        MX}
+      RM_IHPSG13_2P_256x32_c2_bm_bist  1145  bottom        MX}
   {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}
-      RM_IHPSG13_1P_64x64_c2_bm_bist   760   centre_above  MX}
+      RM_IHPSG13_1P_64x64_c2_bm_bist   794   centre_above  MX}
   {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}
-      RM_IHPSG13_1P_64x64_c2_bm_bist   760   centre_below  R0}
+      RM_IHPSG13_1P_64x64_c2_bm_bist   794   centre_below  R0}
 }
 
 set block [ord::get_db_block]

@@ -44,6 +44,6 @@ set_io_pin_constraint -pin_names [ports_matching {emu1_*}] \
 
 # Host, clocks, resets and scan, north edge between the pipeline 0 SRAMs
 set_io_pin_constraint -pin_names [ports_matching {ahb_* clk_* rst_* scan_* test_mode}] \
-  -region [edge_span top 773 1067 $core_x]
+  -region [edge_span top 773 1135 $core_x]
 
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -corner_avoidance 0
