@@ -26,7 +26,7 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn place ci-flow check-floorplan check-floorplan-faults early image clean FORCE
+.PHONY: all platform synth floorplan pdn place ci ci-function ci-flow check-floorplan check-floorplan-faults early image clean FORCE
 all: place
 
 # ============================================================================
@@ -164,3 +164,25 @@ image: $(IMAGE_DB) flow/layout_image.py
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/orfs
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Sign-off's function group on the RTL, then the flow through global placement
+# with its checks. Every part runs, and the target fails if any of them failed.
+CI_OUT := $(PROJECT_ROOT)/build/ci
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for part in function flow; do \
+	  if $(MAKE) --no-print-directory ci-$$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	set -o pipefail; signoff run signoff/woodruff_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff 2>&1 \
+	  | tee $(CI_OUT)/signoff.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_OUT)/signoff.log
