@@ -254,8 +254,32 @@ cycles.
 ----------------
 
 The plan estimated 4,000 cells for the klystron model, 13,000 for each pipeline
-and 3,000 for control and the host interface, 33,000 in all. Section 9 records
-the count of the first full synthesis.
+and 3,000 for control and the host interface, 33,000 in all. The first full
+synthesis (run P1 in the run records, the flow's flat synthesis at the slow
+corner) gave 46,659 logic cells, including 3,651 flip-flops and 28 clock gates,
+besides 48,337 synthesis buffers that the floorplan stage removes. The planned
+size is therefore corrected to about 47,000 cells, which is within the sign-off
+size limit of 1.5 times 66,000.
+
+A synthesis of the same RTL with the hierarchy kept (run P1) gives the shares of
+the units. It does not optimise across unit boundaries, so its total (69,742) is
+larger than the flat count, and the last column scales the shares to the flat
+total.
+
+=======================  ========  ==========  ===========  ================
+unit                     planned   hierarchy   share        scaled to flat
+=======================  ========  ==========  ===========  ================
+klystron model           4,000     9,055       13.0%        6,060
+pipeline 0               13,000    29,760      42.7%        19,910
+pipeline 1               13,000    29,760      42.7%        19,910
+control and host         3,000     1,167       1.7%         780
+total                    33,000    69,742      100%         46,659
+=======================  ========  ==========  ===========  ================
+
+The pipelines are larger than planned because every 16 x 16 product is reduced to
+two rows in its first stage, which the stage budget of section 9 requires. The
+klystron model is larger for the same reason. No logic was added or removed to
+meet the estimate.
 
 4 Update Handshake
 ==================
