@@ -181,8 +181,9 @@ fabric reset during a frozen keep-state update      CLEAR_STATE becomes 1, so th
 fabric reset while a pass is in flight              the core finishes the pass, then freezes
 fabric reset during a crossing transfer             the core access is carried out or not; the
                                                     order is free. The transfer is lost
-core reset during a crossing transfer               ERROR; a write may or may not have reached
-                                                    the memory
+core reset during a crossing transfer               ERROR, and a write may or may not have
+                                                    reached the memory. A transfer whose
+                                                    acknowledge was already crossing may end OKAY
 core-domain access while the core is in reset       ERROR
 access in the first cycle after ahb_hresetn rises   served normally
 access in the first cycle after rst_core_n rises    ERROR until STATUS.CORE_RESET reads 0

@@ -1,0 +1,85 @@
+<!-- ======================================================================= -->
+<!-- README.md : Woodruff-CEM block overview and status                      -->
+<!-- ======================================================================= -->
+
+# Woodruff-CEM
+
+Woodruff-CEM is the RF plant emulator of an LLRF hardware-in-the-loop test chip.
+It stands in for the klystron, the waveguides, the circulator and couplers and
+eight cavities of one linac station. The controller under test sends one complex
+drive sample every 16 cycles of the 115 MHz core clock, and the block returns each
+cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
+after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
+flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
+
+![Placed layout, run P2](runs/woodruff_cem_placed.png)
+
+The picture shows run P2 after detailed placement: the waveguide and circulator
+SRAMs on the north and south edges, the coefficient SRAMs back to back on the
+centre line, and the klystron table on the west.
+
+## Targets and results
+
+The block is **not signed off**. It has been taken through detailed placement,
+and the checks after placement (clock tree, routing, extraction, power, DRC and
+LVS) have not yet passed a full sign-off run. Each figure below names its run
+and the commit that made it.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | setup met after placement, see next rows | P2, e683290 |
+| setup margin after placement, clk_core | 0.870 ns | +0.926 ns worst slack | P2, e683290 |
+| setup margin after placement, clk_fabric | 2.0 ns | +6.970 ns worst slack | P2, e683290 |
+| setup margin after the clock tree | 0.435 ns and 1.0 ns | not run yet | |
+| hold at the fast corner | 0 ns | not run yet | |
+| station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, ff81de0 |
+| drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, ff81de0 |
+| utilization | 52% | 51.9% | P2, e683290 |
+| outline | 1.5:1, long side west to east | 1,908 x 1,272 um core | P2, e683290 |
+| cells | 66,000 x 1.5 at synthesis | 46,659 logic cells (94,998 with synthesis buffers) | P1, 06fd5a9 |
+| RTL line and branch coverage | 90% | 100% and 99.3% | CI, cfae61d |
+| mutants caught | 85% and 70% | 93.3% and 95% | signoff mutants, ff81de0 |
+| static IR drop | 3% per rail | not run yet | |
+| RC correlation, 500 worst routed paths | 3% mean, 10% worst | not run yet | |
+| DRC and LVS | no marker | not run yet | |
+
+## Using the repository
+
+The tools are the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
+with read_slang, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The
+sign-off command `signoff` is required: it is the project's sign-off, and only its
+SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs, is:
+
+```
+make ci
+```
+
+It runs the sign-off function checks on the RTL (lock, design, bench, coverage and
+mutants), then the flow through global placement with the floorplan and scan
+check, its planted-fault test, and `signoff run --early` on the placed database.
+It prints a passed and failed count and fails if any part failed.
+
+| target | result |
+|---|---|
+| `make platform` | flow platform generated from the installed kit under `build/flow/platform` |
+| `make synth` | synthesis, `build/flow/results/1_synth.v` |
+| `make place` | floorplan, power grid, scan, global and detailed placement |
+| `make ci-flow` | flow through global placement and its checks |
+| `make image` | layout picture of the placed design |
+
+`build/` holds every output and is not committed.
+
+## Documents
+
+- `doc/spec.rst`: block specification, the plan of record with floorplan and clocking
+- `doc/interface.rst`: ports, registers and access rules
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/runs.rst`: table of runs and their records
+
+## Open items
+
+- Clock tree synthesis, routing, fill, GDS and the full sign-off run are in progress and have not passed.
+- Three mutants survive with no port-visible test: the core's access-request synchroniser first stage without reset, the pipeline clock-gate enable stuck at 1, and the coefficient SRAM's read enable during writes. The reasons are in the testbench's notes for the mutant runs.
+- Under Verilator the test-mode reset bypass takes effect one edge late, so the bench accepts the first or the second edge in test mode.
