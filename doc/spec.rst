@@ -437,7 +437,7 @@ test enable (SCE). They gate:
 8.1 Outline
 -----------
 
-The core is 1,908 x 1,272 um (2,426,976 um2), 1.5:1 with the long side west to
+The core is 1,908 x 1,273.86 um (2,430,525 um2), 1.5:1 with the long side west to
 east, sized for 52% utilization. Utilization is standard-cell area after scan and
 global placement, without fill and decap, plus macro area, over core area. The
 plan's trial outline of 1,840 x 1,228 um rested on an estimate of 610,000 um2 of
@@ -457,7 +457,9 @@ core at 52%                                               2,424,442
 =================================================  =====  ============
 
 At 1.5:1 the core is sqrt(2,424,442 / 1.5) = 1,271 um high and 1,907 um wide,
-rounded up to 1,272 x 1,908 um. The outline is fixed at RTL freeze.
+rounded up to 1,908 um and to 337 rows of 3.78 um (1,273.86 um). With a 10 um
+margin on each side, rounded to the site grid, the die is 1,928.16 x 1,296.54 um
+(2,499,956 um2). This outline is fixed at RTL freeze.
 
 8.2 Macro placement
 -------------------

@@ -35,13 +35,19 @@ and the commit that made it.
 | station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, ff81de0 |
 | drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, ff81de0 |
 | utilization | 52% | 51.9% | P2, e683290 |
-| outline | 1.5:1, long side west to east | 1,908 x 1,272 um core | P2, e683290 |
+| outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um, die 1,928.16 x 1,296.54 um (2,499,956 um2) | P2, e683290 |
 | cells | 66,000 x 1.5 at synthesis | 46,659 logic cells (94,998 with synthesis buffers) | P1, 06fd5a9 |
 | RTL line and branch coverage | 90% | 100% and 99.3% | CI, cfae61d |
 | mutants caught | 85% and 70% | 93.3% and 95% | signoff mutants, ff81de0 |
 | static IR drop | 3% per rail | not run yet | |
 | RC correlation, 500 worst routed paths | 3% mean, 10% worst | not run yet | |
 | DRC and LVS | no marker | not run yet | |
+
+## RTL freeze
+
+The RTL is frozen at commit 973c3e0, with the outline above fixed in the flow and
+the specification. The RTL last changed in commits 1cb6459 and cb22b4c. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
