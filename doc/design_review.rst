@@ -52,9 +52,9 @@ Bench runs are named by their ``+test`` argument.
      - A drive 17 cycles after the last one asked one multiplier for two
        products in one cycle.
      - medium
-     - A sample is accepted exactly 16 cycles after the last one or on an idle
-       pipeline, and dropped and counted otherwise. The issue table is in
-       specification 3.6.
+     - A sample is accepted a multiple of 16 cycles after the last one or on
+       an idle pipeline, and dropped and counted otherwise. The issue table is
+       in specification 3.6.
      - bench ``drops``
    * - L1
      - A coefficient write just after the release was accepted on a stale

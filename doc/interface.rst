@@ -58,7 +58,7 @@ P is 0 or 1. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 ------------------------------
 
 A ``drive_valid`` is accepted or dropped by the rule of the block specification,
-section 3.1: exactly 16 cycles after the last accepted sample, or with no sample
+section 3.1: 16 or 32 cycles after the last accepted sample, or with no sample
 in flight, and never while the core is frozen, has seen an update request, or is
 in reset. ``drive_i`` and ``drive_q`` are read only with an accepted
 ``drive_valid``.

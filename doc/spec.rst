@@ -61,19 +61,22 @@ after the edge that registered its ``drive_valid``. A registered
 ``drive_valid`` is accepted when all of the following hold:
 
 * the core is out of reset and not frozen, and it has not seen an update request;
-* either exactly 16 cycles have passed since the last accepted sample, or no
-  sample is in flight.
+* either a multiple of 16 cycles (16 or 32) has passed since the last accepted
+  sample, or no sample is in flight.
 
 A sample is in flight from its cycle 0 to its cycle 42, in which its last
 output is registered. Every other ``drive_valid`` is dropped and counted in the
-drop count. A sample dropped while another is in flight, and not on the
-16-cycle grid, also sets the sticky overrun flag. Note that a missing drive also
-costs the next one: a drive 32 cycles after the last accepted sample comes while
-that sample is still in flight, so it is dropped and sets the overrun flag, and
-the drive after it, 48 cycles on, is accepted. Drives during a core reset are
-not counted. The 16-cycle rule keeps the
-multiplier issue table of section 3.6 free of conflicts, because passes start
-either exactly 16 cycles apart or on an idle pipeline.
+drop count. A drive dropped while a sample is in flight, and not a multiple of 16
+cycles after the last accepted sample, also sets the sticky overrun flag. A
+controller that skips one sample therefore loses only that sample, because its
+next drive, 32 cycles after the last accepted one, is accepted. Drives during a
+core reset are not counted.
+
+The rule keeps the multiplier issue table of section 3.6 free of conflicts.
+Passes start a multiple of 16 cycles apart or on an idle pipeline, and the units
+issue at offsets 2, 5, 8 and 11 of each four-cycle slot. Two products of passes
+16j cycles apart (j of 1 or 2) could only meet if 4c = 16j + 4c' for local
+cavities c and c' of 0 to 3, which no j of 1 or more allows.
 
 Each accepted sample n increments two core registers:
 
@@ -257,11 +260,15 @@ The plan estimated 4,000 cells for the klystron model, 13,000 for each pipeline
 and 3,000 for control and the host interface, 33,000 in all. The first full
 synthesis (run P1 in the run records, the flow's flat synthesis at the slow
 corner) gave 46,659 logic cells, including 3,651 flip-flops and 28 clock gates,
-besides 48,337 synthesis buffers that the floorplan stage removes. The planned
-size is therefore corrected to about 47,000 cells, which is within the sign-off
-size limit of 1.5 times 66,000.
+besides 48,337 synthesis buffers that the floorplan stage removes. After
+placement and repair (run P2) the block has 54,687 standard cells, ties and
+repair buffers included. The planned size is therefore corrected to about 47,000
+logic cells. The sign-off limits set the planned size at 66,000 cells, twice the
+requirements' estimate, and allow a synthesized netlist of 1.5 times that; the
+94,996 cells of run P1 with synthesis buffers are within it by 4%. The growth
+over the requirements' estimate of 33,000 is reported to the block owner.
 
-A synthesis of the same RTL with the hierarchy kept (run P1) gives the shares of
+A synthesis of the same RTL with the hierarchy kept (run H1) gives the shares of
 the units. It does not optimise across unit boundaries, so its total (69,742) is
 larger than the flat count, and the last column scales the shares to the flat
 total.
@@ -459,7 +466,9 @@ core at 52%                                               2,424,442
 At 1.5:1 the core is sqrt(2,424,442 / 1.5) = 1,271 um high and 1,907 um wide,
 rounded up to 1,908 um and to 337 rows of 3.78 um (1,273.86 um). With a 10 um
 margin on each side, rounded to the site grid, the die is 1,928.16 x 1,296.54 um
-(2,499,956 um2). This outline is fixed at RTL freeze.
+(2,499,937 um2). The ratio of 1.5:1 applies to the core, and the die is 1.49:1.
+Utilization must stay within 3 points of 52%. This outline is fixed at RTL
+freeze.
 
 8.2 Macro placement
 -------------------
@@ -484,7 +493,8 @@ klystron table                          above the centre line, x 60 to 477     R
 ======================================  =====================================  ======
 
 The two coefficient SRAMs stand back to back with 10 um between their pinless
-edges under a hard placement blockage. Every other macro has a 40 um halo. Each
+edges under a hard placement blockage, and have a 40 um halo on their other
+edges. Every other macro has a 40 um halo on all edges. Each
 pipeline's datapath lies in its own band between its coefficient SRAM and its edge
 SRAMs, with the cavity loop beside the circulator's pins. The klystron output is
 registered once per pipeline next to each waveguide SRAM, because it fans out
@@ -493,7 +503,9 @@ about 500 um north and south.
 8.3 Pins
 --------
 
-The drive pins are on the west edge just below the centre line, beside the
+Pin places are in core coordinates. North pins are on Metal4, and east and
+west pins on Metal3, at least 2 um apart. The drive pins are on the west edge
+from 140 um to 10 um below the centre line, beside the
 klystron logic. ``emu0_*`` pins are on the east edge in the north half and
 ``emu1_*`` in the south half, clear of the corner macros. The AHB-Lite, clock,
 reset, scan and ``test_mode`` pins are on the north edge in the gap between the

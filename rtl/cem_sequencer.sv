@@ -85,7 +85,9 @@ module cem_sequencer (
   // Acceptance
   // ---------------------------------------------------------------------------
 
-  assign on_grid      = (age == GRID_AGE);
+  // A drive 32 cycles on follows a skipped sample, and its pass meets no
+  // product of the one still in flight
+  assign on_grid      = (age == GRID_AGE) | (age == 2 * GRID_AGE);
   assign in_flight    = (age != IDLE_AGE);
   assign accept       = drive_valid_q & ~frozen & ~request_seen & (on_grid | ~in_flight);
   assign release_seen = frozen & ~request_seen;
