@@ -132,3 +132,75 @@ Bench runs are named by their ``+test`` argument.
      - CLEAR_STATE is synchronised and sampled at the release, and the
        release write leaves it unchanged (specification 4.1, 5.1).
      - bench ``clears``
+
+3 Review of the Changed Plan
+============================
+
+The outline recomputed from the first placement, the corrected size and the
+acceptance rule's treatment of a missing drive were given, with the requirements
+alone, to a reviewer who had no part in them. The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - With the circulators on the east edge, the tap read data travels up to
+       about 1.4 mm from the waveguide pins to the first multiply stage, with
+       no register on the way.
+     - medium
+     - None so far. Placement meets the 0.870 ns margin with 0.926 ns of
+       slack on ``clk_core``. An earlier tap read and a register near the
+       multipliers remain the fix if routed timing misses.
+     - placed timing (run P2); routed timing at sign-off
+   * - C2
+     - The die is 1.49:1, not 1.5:1, the die area was misprinted, and the
+       utilization had no tolerance.
+     - low
+     - The ratio applies to the core, the area is corrected, and the
+       tolerance is 3 points (specification 8.1).
+     - CI floorplan check
+   * - C3
+     - The pin spans did not say whether they are core or die coordinates,
+       nor which layer each edge uses.
+     - low
+     - Core coordinates, Metal4 on the north edge and Metal3 on the east and
+       west edges, 2 um apart (specification 8.3).
+     - CI floorplan check
+   * - C4
+     - The coefficient SRAMs had no stated halo on their pin and short edges.
+     - low
+     - 40 um on every edge but the 10 um gap between them (specification 8.2).
+     - CI floorplan check
+   * - C5
+     - One skipped drive also dropped the next on-time drive, 32 cycles after
+       the last accepted one, and set the overrun flag.
+     - medium
+     - A drive is accepted 16 or 32 cycles after the last accepted sample
+       while that sample is in flight. Passes a multiple of 16 cycles apart
+       meet no product (specification 3.1).
+     - bench ``drops``
+   * - C6
+     - The overrun rule and its worked example disagreed on a drop 32 cycles
+       after the last sample.
+     - medium
+     - Overrun is set by a drop in flight that is not a multiple of 16 cycles
+       after the last accepted sample (specification 3.1).
+     - bench ``drops``
+   * - C7
+     - The size limit was cited without its derivation, and the growth over
+       the requirements' 33,000 cells is a change to the owner's estimate.
+     - medium
+     - The limit is worded as the sign-off limits set it, and the growth is
+       reported to the block owner (specification 3.8).
+     - size check at sign-off
+   * - C8
+     - One run name stood for three different runs.
+     - low
+     - The hierarchy-kept synthesis is run H1 in the run records.
+     - run records

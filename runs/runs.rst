@@ -83,3 +83,25 @@ clk_fabric slack        +6.889 ns      +6.970 ns
 
 Not run in P1 or P2: clock tree, routing, extraction and every sign-off check
 after placement.
+
+2.3 H1, cell count per unit
+---------------------------
+
+Run H1 synthesized the RTL of run P2 with the hierarchy kept, the slow-corner
+library and the core period, to read each unit's share of the cells against the
+plan (``yosys -c flow/unit_cells.tcl`` with the library, SRAM views and design
+file list in its environment). Nothing is optimised across unit boundaries, so
+its total is larger than the flat synthesis of the flow.
+
+=======================  ==========
+unit                     cells
+=======================  ==========
+klystron model           9,055
+pipeline 0               29,760
+pipeline 1               29,760
+control and host         1,167
+total                    69,742
+=======================  ==========
+
+The shares scaled to the flat count are in the block specification, section 3.8.
+
