@@ -26,8 +26,8 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn place ci ci-function ci-flow check-floorplan check-floorplan-faults early image clean FORCE
-all: place
+.PHONY: all platform synth floorplan pdn place cts grt route final ci ci-function ci-flow check-floorplan check-floorplan-faults early image clean FORCE
+all: final
 
 # ============================================================================
 # Content stamps
@@ -111,6 +111,67 @@ define run_stage
 	set -o pipefail; /usr/bin/time -f '$(2) %e s %M kB' $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log | grep -E '^(\[ERROR|Error|$(2) |stage )' || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 	@test -s $@
 endef
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR)
+
+cts: $(RESULTS)/4_1_cts.odb
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.md5 $(RESULTS)/3_2_detail_place.odb
+	$(call run_stage,cts,4_1_cts)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+global_route_INPUTS = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) $(SDC_FILES)
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.md5 $(RESULTS)/4_1_cts.odb
+	$(call run_stage,global_route,5_1_grt)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.md5 $(RESULTS)/5_1_grt.odb
+	$(call run_stage,detail_route,5_2_route)
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
+final_INPUTS = $(RESULTS)/5_2_route.odb flow/final.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+GDS_LYT      = $(BUILD)/gds/woodruff_cem.lyt
+STREAM_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.md5 $(RESULTS)/5_2_route.odb
+	$(call run_stage,final,6_final)
+
+# The layer file names its LEFs by absolute path. Relative ones count from
+# the DEF's folder, and a GDS streamed with wrong ones loses its vias with a
+# warning only.
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+$(GDS_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/settings.tcl
+	@mkdir -p $(@D)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+
+# The SRAM views hold bit-cell kit cells with no layout, which the kit's
+# own flow settings allow to stay empty
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
+	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)' \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(GDS_LYT) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 \
+	  || { grep ERROR $(LOGS)/6_final_gds.log | head -n 20; exit 1; }
+	mv $@.tmp $@
 
 # ============================================================================
 # Checks

@@ -1,0 +1,53 @@
+# ============================================================================
+# global_route.tcl : global routing and antenna repair
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+set ::clock_tree_built 1
+load_design $results/4_1_cts.odb
+
+# Metal2 to Metal5, with the capacity withheld mostly on Metal2
+source $platform_fastroute
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Without -allow_congestion an overflow stops the stage here
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners 5_1_grt_before_repair
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# The routed wires show hold misses that placement estimates hid, mostly at
+# SRAM data inputs with their long hold time at the slow corner. Setup is
+# left alone, because it reads pessimistic until the wires are extracted.
+global_route -start_incremental
+unset_dont_use $platform_hold_buffers
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+set_dont_use $platform_dont_use
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set margins $::env(SETUP_MARGIN_CTS)
+report_stage 5_1_grt $margins
+report_corners 5_1_grt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+check_antennas -report_file $reports/5_1_grt_antennas.txt
+
+finish_stage 5_1_grt
