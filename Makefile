@@ -247,3 +247,23 @@ ci-function:
 	set -o pipefail; signoff run signoff/woodruff_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff 2>&1 \
 	  | tee $(CI_OUT)/signoff.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_OUT)/signoff.log
+
+# ============================================================================
+# Own layout checks
+# ============================================================================
+
+stage-margins:
+	REPORTS=$(REPORTS) tclsh flow/check_stage_margins.tcl
+
+RC_TABLE  := $(BUILD)/rc_correlation/paths.txt
+ROUTED_DB ?= $(RESULTS)/6_final.odb
+
+# Extracted timing picks the 500 worst paths, then the global-route estimate
+# times the same paths on the global-routed database
+rc-correlation:
+	@test -s $(ROUTED_DB) && test -s $(RESULTS)/5_1_grt.odb || { echo "rc-correlation: FAIL missing database"; exit 1; }
+	@mkdir -p $(dir $(RC_TABLE)) $(LOGS)
+	PHASE=extracted ROUTED_DB=$(ROUTED_DB) RC_TABLE=$(RC_TABLE) $(OPENROAD) flow/rc_correlation.tcl > $(LOGS)/rc_extracted.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/rc_extracted.log; exit 1; }
+	set -o pipefail; PHASE=estimated RC_TABLE=$(RC_TABLE) $(OPENROAD) flow/rc_correlation.tcl 2>&1 \
+	  | tee $(LOGS)/rc_estimated.log | grep '^rc_correlation'
