@@ -26,7 +26,7 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn place cts grt route final ci ci-function ci-flow check-floorplan check-floorplan-faults early image clean FORCE
+.PHONY: all platform synth floorplan pdn place cts grt route final ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
 all: final
 
 # ============================================================================
