@@ -262,7 +262,7 @@ package woodruff_cem_model_pkg;
         return;
       if (drops < 65535)
         drops++;
-      if (spacing_known && spacing <= 42 && spacing != 16)
+      if (spacing_known && spacing <= 42 && spacing % 16 != 0)
         overrun = 1'b1;
     endfunction
 
@@ -280,10 +280,16 @@ package woodruff_cem_model_pkg;
       if (gate == GATE_RESET)
         return OFFER_IGNORED;
 
-      spacing_known = any_accepted || tentative.size() != 0;
-      spacing_base = tentative.size() != 0 ? tentative[$].at_edge : last_accepted_edge;
+      // A tentative sample that must drop never becomes the spacing base
+      spacing_known = any_accepted;
+      spacing_base = last_accepted_edge;
+      foreach (tentative[i])
+        if (!tentative[i].must_drop) begin
+          spacing_known = 1'b1;
+          spacing_base = tentative[i].at_edge;
+        end
       spacing = at_edge - spacing_base;
-      spacing_ok = !spacing_known || spacing == 16 || spacing >= 43;
+      spacing_ok = !spacing_known || spacing == 16 || spacing == 32 || spacing >= 43;
 
       if (spacing_ok && gate == GATE_OPEN && tentative.size() == 0) begin
         accept(at_edge, drive, outputs);

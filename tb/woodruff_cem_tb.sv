@@ -1529,6 +1529,44 @@ module woodruff_cem_tb;
     // Drops and overrun
     // ==========================================================================
 
+    // Drives on the 16-cycle grid with one left out. Every drive is accepted,
+    // so DROPS, OVERRUN and the accepted and output counts are checked
+    // directly as well as against the model.
+    task automatic skipped_sample(int leading, int trailing);
+      int unsigned accepted_before;
+      int          seen_before;
+      int          samples;
+      bit          error;
+      bit [31:0]   drops_before;
+      bit [31:0]   data;
+
+      host_access(1'b0, ADDRESS_DROPS, 32'd0, error, drops_before);
+      if (error)
+        fail("DROPS read refused before the skipped sample");
+      accepted_before = model.accepted_count;
+      seen_before = outputs_seen;
+      samples = leading + 1 + trailing;
+
+      stream(leading, 16, DRIVE_MODERATE);
+      plan_drive(32, DRIVE_MODERATE);
+      stream(trailing, 16, DRIVE_MODERATE);
+      wait_outputs_done();
+      check_drops();
+
+      if (model.accepted_count - accepted_before != samples)
+        fail($sformatf("skipped sample: model accepted %0d of %0d drives",
+                       model.accepted_count - accepted_before, samples));
+      if (outputs_seen - seen_before != 8 * samples)
+        fail($sformatf("skipped sample: %0d outputs seen, expected %0d",
+                       outputs_seen - seen_before, 8 * samples));
+      host_access(1'b0, ADDRESS_DROPS, 32'd0, error, data);
+      if (error || data != drops_before)
+        fail($sformatf("skipped sample: DROPS read 0x%08h, expected 0x%08h", data, drops_before));
+      host_access(1'b0, ADDRESS_STATUS, 32'd0, error, data);
+      if (error || data[2])
+        fail($sformatf("skipped sample: STATUS read 0x%08h, expected OVERRUN = 0", data));
+    endtask
+
     task automatic test_drops();
       int pattern [] = '{16, 16, 15, 1, 17, 15, 16, 20, 43, 42, 1, 44, 60, 16, 16, 21, 16, 16, 16, 16,
                          16, 32, 16, 16, 16, 1, 1, 1, 13, 16, 48, 16, 31, 17, 16, 16};
@@ -1555,14 +1593,11 @@ module woodruff_cem_tb;
       wait_outputs_done();
       check_drops();
 
-      // A missing drive also costs the next one
-      note("missing drive on the grid");
-      stream(4, 16, DRIVE_MODERATE);
-      plan_drive(32, DRIVE_MODERATE);
-      plan_drive(16, DRIVE_MODERATE);
-      stream(4, 16, DRIVE_MODERATE);
-      wait_outputs_done();
-      check_drops();
+      // A skipped drive costs only that sample
+      note("skipped drive from an idle pipeline, drives at 0, 32, 48 and 64");
+      skipped_sample(1, 2);
+      note("skipped drive within a grid stream");
+      skipped_sample(4, 5);
 
       // Random spacings
       note("random spacings");
