@@ -267,3 +267,28 @@ rc-correlation:
 	  || { tail -n 20 $(LOGS)/rc_extracted.log; exit 1; }
 	set -o pipefail; PHASE=estimated RC_TABLE=$(RC_TABLE) $(OPENROAD) flow/rc_correlation.tcl 2>&1 \
 	  | tee $(LOGS)/rc_estimated.log | grep '^rc_correlation'
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+.PHONY: scan-sim scan-sim-faults
+
+SCAN_DB  ?= $(RESULTS)/3_2_detail_place.odb
+SCAN_SIM := $(PROJECT_ROOT)/build/scan_sim
+
+scan-sim:
+	tests/scan_sim.sh --db $(SCAN_DB) --out $(SCAN_SIM) --core $(SCAN_CHAINS_CORE) --fabric $(SCAN_CHAINS_FABRIC)
+
+# The shift must fail on a netlist with one link cut and on one with two
+# chains crossed at equal depth
+scan-sim-faults: scan-sim
+	@mkdir -p $(SCAN_SIM)/faults
+	python3 tests/cases/scan_faults.py --netlist $(SCAN_SIM)/woodruff_cem_scan.v --order $(SCAN_SIM)/chain_order.txt \
+	  --cut $(SCAN_SIM)/faults/cut.v --swap $(SCAN_SIM)/faults/swap.v
+	@for fault in cut swap; do \
+	  ! tests/scan_sim.sh --netlist $(SCAN_SIM)/faults/$$fault.v --chains $(SCAN_SIM)/chains.txt \
+	    --out $(SCAN_SIM)/faults/$$fault > $(SCAN_SIM)/faults/$$fault.log 2>&1 || { echo "scan-sim passed the $$fault netlist"; exit 1; }; \
+	done
+	grep -E '^scan_shift: chain 3 .* [1-9][0-9]* wrong' $(SCAN_SIM)/faults/cut.log
+	test $$(grep -cE '^scan_shift: chain [12] .* [1-9][0-9]* wrong' $(SCAN_SIM)/faults/swap.log) -eq 2
