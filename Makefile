@@ -292,3 +292,25 @@ scan-sim-faults: scan-sim
 	done
 	grep -E '^scan_shift: chain 3 .* [1-9][0-9]* wrong' $(SCAN_SIM)/faults/cut.log
 	test $$(grep -cE '^scan_shift: chain [12] .* [1-9][0-9]* wrong' $(SCAN_SIM)/faults/swap.log) -eq 2
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
+
+.PHONY: xcheck xcheck-faults
+
+XCHECK         := $(PROJECT_ROOT)/build/xcheck
+XCHECK_NETLIST ?= $(RESULTS)/1_synth.v
+
+# RTL, then the synthesized netlist with the kit's cell models
+xcheck:
+	status=0; \
+	tests/xcheck.sh --design design.json --out $(XCHECK)/rtl || status=1; \
+	tests/xcheck.sh --netlist $(XCHECK_NETLIST) --out $(XCHECK)/netlist || status=1; \
+	exit $$status
+
+# The check must fail on an RTL copy whose output valid has no reset
+xcheck-faults:
+	tests/cases/xcheck_unreset_valid.sh $(XCHECK)/faults
+	! tests/xcheck.sh --design design.json --root $(XCHECK)/faults --out $(XCHECK)/faults > $(XCHECK)/faults/xcheck.log 2>&1
+	grep -E '^xcheck: emu[01]_valid = ' $(XCHECK)/faults/xcheck.log
