@@ -314,3 +314,25 @@ xcheck-faults:
 	tests/cases/xcheck_unreset_valid.sh $(XCHECK)/faults
 	! tests/xcheck.sh --design design.json --root $(XCHECK)/faults --out $(XCHECK)/faults > $(XCHECK)/faults/xcheck.log 2>&1
 	grep -E '^xcheck: emu[01]_valid = ' $(XCHECK)/faults/xcheck.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Rebuilds the layout to GDS, runs the sign-off command with its figures
+# recorded, then every own check on the final layout. Each part runs, and the
+# target fails if any of them failed.
+SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
+OWN_CHECKS  := scan-sim xcheck stage-margins rc-correlation check-floorplan
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/woodruff_cem.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb XCHECK_NETLIST=$(RESULTS)/6_final.v \
+	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/6_final.odb || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	exit $$status
