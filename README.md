@@ -32,22 +32,24 @@ and the commit that made it.
 | setup margin after placement, clk_fabric | 2.0 ns | +6.970 ns worst slack | P2, e683290 |
 | setup margin after the clock tree | 0.435 ns and 1.0 ns | not run yet | |
 | hold at the fast corner | 0 ns | not run yet | |
-| station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, ff81de0 |
-| drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, ff81de0 |
+| station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, 4af554b |
+| drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, 4af554b |
 | utilization | 52% | 51.9% | P2, e683290 |
 | outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um, die 1,928.16 x 1,296.54 um (2,499,956 um2) | P2, e683290 |
 | cells | 66,000 x 1.5 at synthesis | 46,659 logic cells (94,998 with synthesis buffers) | P1, 06fd5a9 |
-| RTL line and branch coverage | 90% | 100% and 99.3% | CI, cfae61d |
-| mutants caught | 85% and 70% | 93.3% and 95% | signoff mutants, ff81de0 |
+| RTL line and branch coverage | 90% | 100% and 100% | signoff coverage, 4af554b |
+| mutants caught | 85% and 70% | 93.3% and 95% | signoff mutants, 4af554b |
 | static IR drop | 3% per rail | not run yet | |
 | RC correlation, 500 worst routed paths | 3% mean, 10% worst | not run yet | |
 | DRC and LVS | no marker | not run yet | |
 
 ## RTL freeze
 
-The RTL is frozen at commit 973c3e0, with the outline above fixed in the flow and
-the specification. The RTL last changed in commits 1cb6459 and cb22b4c. A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 973c3e0, with the outline above fixed in the flow
+and the specification. A later RTL change needs a reason from a report, a review
+or a failing test. One has been made since: commit 144d926 accepts a drive 32
+cycles after the last accepted sample, from finding C5 of the review of the
+changed plan (the design review table).
 
 ## Using the repository
 
@@ -73,7 +75,17 @@ It prints a passed and failed count and fails if any part failed.
 | `make synth` | synthesis, `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan, global and detailed placement |
 | `make ci-flow` | flow through global placement and its checks |
+| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
+| `make signoff` | layout to GDS, the full sign-off run with `--record`, and every own check |
+| `make scan-sim` | shift through all 8 scan chains of the placed netlist |
+| `make xcheck` | four-state reset simulation of the RTL and a netlist in Icarus |
+| `make stage-margins` | setup margin per clock after placement and after the clock tree |
+| `make rc-correlation` | global-route delay estimate against extraction on the 500 worst paths |
 | `make image` | layout picture of the placed design |
+
+Every own check has a target that plants a fault or reads a bad input and
+expects it to fail (`check-floorplan-faults`, `scan-sim-faults`,
+`xcheck-faults`).
 
 `build/` holds every output and is not committed.
 
