@@ -121,7 +121,9 @@ cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR
 
 cts: $(RESULTS)/4_1_cts.odb
 
-$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.md5 $(RESULTS)/3_2_detail_place.odb
+# The stage before is built first, so that each stamp reads its new result
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 	$(call run_stage,cts,4_1_cts)
 
 # ============================================================================
@@ -134,10 +136,10 @@ detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.md5 $(RESULTS)/4_1_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/global_route.md5
 	$(call run_stage,global_route,5_1_grt)
 
-$(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.md5 $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/detail_route.md5
 	$(call run_stage,detail_route,5_2_route)
 
 # ============================================================================
@@ -150,7 +152,7 @@ STREAM_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.odb: $(STAMPS)/final.md5 $(RESULTS)/5_2_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/final.md5
 	$(call run_stage,final,6_final)
 
 # The layer file names its LEFs by absolute path. Relative ones count from
