@@ -170,10 +170,10 @@ $(GDS_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/settings.tcl
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
 	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)' \
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/6_final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(GDS_LYT) \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(GDS_LYT) \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 \
 	  || { grep ERROR $(LOGS)/6_final_gds.log | head -n 20; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.part.gds) $@
 
 # ============================================================================
 # Checks
