@@ -5,7 +5,7 @@
 # Run twice. PHASE=extracted times the routed database with extracted
 # parasitics and writes its 500 worst setup paths. PHASE=estimated times the
 # same start and end points on the global-routed database with the global-route
-# estimate, compares the data path delays, and fails outside 3% mean or 10%
+# estimate, compares the arrival times, and fails outside 3% mean or 10%
 # worst error, or when a path cannot be found.
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
@@ -21,9 +21,10 @@ proc pin_or_port {name} {
   return [get_ports $name]
 }
 
-proc data_delay {path} {
-  set points [get_property $path points]
-  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+# Arrival at the endpoint, clock network included, because a path that starts
+# at an SRAM output has almost no data delay of its own to compare
+proc path_arrival {path} {
+  return [get_property [lindex [get_property $path points] end] arrival]
 }
 
 load_views
@@ -50,7 +51,7 @@ if {$::env(PHASE) eq "extracted"} {
   foreach entry [lrange [lsort -real -index 0 $ends] 0 [expr {$path_count - 1}]] {
     set path [lindex $entry 1]
     puts $out [format "%s %s %.4f" [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]] [data_delay $path]]
+      [get_full_name [get_property $path endpoint]] [path_arrival $path]]
   }
   close $out
   puts "rc_correlation: [llength $ends] paths timed, $path_count worst written"
@@ -80,7 +81,7 @@ while {[gets $in line] >= 0} {
     puts $report "missing $start $end"
     continue
   }
-  set estimated [data_delay [lindex $paths 0]]
+  set estimated [path_arrival [lindex $paths 0]]
   set error [expr {100.0 * ($estimated - $extracted) / $extracted}]
   puts $report [format "%8.4f %8.4f %7.2f %s %s" $extracted $estimated $error $start $end]
   set total [expr {$total + abs($error)}]

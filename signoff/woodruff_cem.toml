@@ -38,3 +38,46 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement, so the chains are absent from the synthesised netlist"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_core.access_acknowledge", "u_host_core.overrun", "u_host_fabric.access_request", "u_host_fabric.release_clear", "u_host_fabric.update_request", "u_sequencer.frozen"]
+reason = "handshake and status levels, each through a two-stage cem_sync in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_host_core.core_running"]
+modes  = ["func"]
+reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_core.access_read_data"]
+to     = ["u_host_fabric.ahb_hrdata"]
+reason = "read data held while the acknowledge is high, copied on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_fabric.holding_data", "u_host_fabric.holding_write", "u_host_fabric.holding_address"]
+reason = "holding registers loaded before the request rises, captured in the core on the synchronised request edge"
+
+# Structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["emu0_cavity[2]", "emu1_cavity[2]"]
+reason = "the cavity index is 4P + c, so its top bit is the fixed pipeline number"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
