@@ -22,7 +22,19 @@ run     commit   stage reached       clk_core   TNS      hold    overflow  DRC  
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 P1      06fd5a9  detailed placement  +0.890 ns  0        n/a     n/a       n/a    694,948     55.8%
 P2      see 2.2  detailed placement  +0.926 ns  0        n/a     n/a       n/a    695,659     51.9%
+P3      4af554b  global placement    +0.948 ns  0        n/a     n/a       n/a    697,642     52.0%
+F1      4af554b  detailed placement  +0.861 ns  0        n/a     n/a       n/a    697,644     52.0%
+F1      4af554b  clock tree          +0.602 ns  0        +0.027  n/a       n/a    759,210     54.5%
+F1      4af554b  global route        -0.029 ns  -0.032   +0.030  0         n/a    n/a         55.1%
+F1      4af554b  final, sign-off     -0.707 ns  -15.92   +0.008  0         0      772,699     55.1%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
+
+P3 is the clean-checkout CI run at 4 threads, F1 the full pass at 8 threads on
+the RTL with the changed acceptance rule (commit 144d926). Hold is the worst of
+the slow and fast corners. The final row is sign-off's extraction at the slow
+corner with its maximum RC (``signoff run --only timing,placement,macros,grid,
+routing,antenna``). DRC is the router's own count; KLayout's DRC had not ended
+when these records were written.
 
 2 Records
 =========
@@ -104,4 +116,52 @@ total                    69,742
 =======================  ==========
 
 The shares scaled to the flat count are in the block specification, section 3.8.
+
+2.4 F1, first pass to GDS
+-------------------------
+
+Run F1 took the design from synthesis to GDS at 8 threads: clock trees, hold
+repair at the fast corner, global routing with no overflow, detailed routing with
+no violation and no antenna violation, fill and GDS. Its own stage reports met the
+margins after the clock tree, but missed the placement margin by 9 ps:
+
+.. code-block:: text
+
+   FAIL  3_2_detail_place   clk_core    slack   0.861 ns, margin 0.870 ns
+   PASS  4_1_cts            clk_core    slack   0.602 ns, margin 0.435 ns
+
+Global routing reported no overflow (Metal2 55%, Metal3 52%, Metal4 and Metal5
+13% used). The clock tree of ``clk_core`` has 1,004 buffers and an insertion delay
+of 1.88 ns at the slow corner, with 0.52 ns of skew including the SRAM clock pins.
+
+Sign-off on the final database passed placement, macros, grid, routing,
+antenna, corners, parasitics, sdc, constrained and exceptions, and port skew
+(0.252 ns against 0.5 ns on ``clk_core``). It failed setup at the slow corner:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C -0.70685 ns (at least 0),
+        g_pipeline[0].u_pipeline.main_result[19]$_DFF_P_/Q to
+        g_pipeline[0].u_pipeline.u_first_unit.real_real_sum_q[17]$_DFF_P_/D;
+        51 of 7851 endpoints miss, by 15.92 ns in all
+
+The same path has +2.95 ns at the typical corner, and the flow's own extraction
+of the same database read +1.387 ns at the slow corner, so the flow and sign-off
+disagree by about 2 ns. The cause is not found yet. The failing paths all start at
+the combine register, which feeds both multiply units. Electrical limits also
+fail: SRAM data input slew from the host holding registers (1.57 ns against
+0.595 ns), two gated clock roots with a fanout of 16, and 280 ports with no
+buffer. The logic checks (size, equiv, rtl, structure, crossings) and gate-level
+simulation on the synthesized and final netlists passed. The own checks gave:
+
+=====================  ================================================  ======
+check                  figure                                            result
+=====================  ================================================  ======
+scan shift             8 chains (507 or 508 flops, 96 on clk_fabric)     pass
+stage margins          clk_core +0.861 ns after placement (0.870)        fail
+RC correlation         20.9% mean and 47.3% worst, estimate high         fail
+=====================  ================================================  ======
+
+Not run on F1: power, IR drop, DRC and LVS (started, not ended), rebuilt views,
+goals, faults and record. No ECO has been applied.
 
