@@ -147,8 +147,23 @@ antenna, corners, parasitics, sdc, constrained and exceptions, and port skew
 
 The same path has +2.95 ns at the typical corner, and the flow's own extraction
 of the same database read +1.387 ns at the slow corner, so the flow and sign-off
-disagree by about 2 ns. The cause is not found yet. The failing paths all start at
-the combine register, which feeds both multiply units. Electrical limits also
+disagree by about 2 ns, which is not explained yet. The failing paths all start
+at the combine register, which feeds both multiply units. The worst path shows
+the cause of most of the miss:
+
+.. code-block:: text
+
+   2.2500 v main_result[19]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   2.9365 v hold14374/X (sg13g2_dlygate4sd3_1)
+   3.5932 v hold13430/X (sg13g2_dlygate4sd3_1)
+   4.2425 v hold14375/X (sg13g2_dlygate4sd3_1)
+   5.6058 ^ _128868_/Y (sg13g2_inv_1)          254 fF load
+
+Hold repair after global routing put three delay cells (2.0 ns) on the
+register's output net, which also feeds a state register's scan input, a
+shift-mode hold path. The next run must keep hold buffers off setup-critical
+nets: delay cells at the scan input pin only, and hold repair bounded by the
+setup margin. Electrical limits also
 fail: SRAM data input slew from the host holding registers (1.57 ns against
 0.595 ns), two gated clock roots with a fanout of 16, and 280 ports with no
 buffer. The logic checks (size, equiv, rtl, structure, crossings) and gate-level
