@@ -12,36 +12,43 @@ cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
 flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
 
-![Placed layout, run P2](runs/woodruff_cem_placed.png)
+![Routed layout, run F1](runs/woodruff_cem_routed.png)
 
-The picture shows run P2 after detailed placement: the waveguide and circulator
-SRAMs on the north and south edges, the coefficient SRAMs back to back on the
-centre line, and the klystron table on the west.
+The picture shows run F1 after routing: the waveguide and circulator SRAMs on
+the north and south edges, the coefficient SRAMs back to back on the centre
+line, and the klystron table on the west.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through detailed placement,
-and the checks after placement (clock tree, routing, extraction, power, DRC and
-LVS) have not yet passed a full sign-off run. Each figure below names its run
-and the commit that made it.
+The block is **not signed off**. Run F1 took it from synthesis to GDS, and
+sign-off on that layout still fails setup at the slow corner, clock slew on one
+pin and the electrical limits, and two of the project's own checks fail. The
+open items with their figures are in `signoff/pending`. Each figure below names
+its run and the commit that made it. Runs are described in `runs/runs.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.695 ns (115 MHz) | setup met after placement, see next rows | P2, e683290 |
-| setup margin after placement, clk_core | 0.870 ns | +0.926 ns worst slack | P2, e683290 |
-| setup margin after placement, clk_fabric | 2.0 ns | +6.970 ns worst slack | P2, e683290 |
-| setup margin after the clock tree | 0.435 ns and 1.0 ns | not run yet | |
-| hold at the fast corner | 0 ns | not run yet | |
+| setup, clk_core, slow corner with 5% OCV, extracted | 0 ns | -0.707 ns on 51 endpoints (typical +2.95 ns) | F1 sign-off, 4af554b |
+| hold, every mode and corner | 0 ns | +0.008 ns (fast corner) | F1 sign-off, 4af554b |
+| setup margin after placement, clk_core | 0.870 ns | +0.861 ns (8 threads), +0.948 ns (4 threads, global placement) | F1 and P3, 4af554b |
+| setup margin after placement, clk_fabric | 2.0 ns | +7.050 ns | F1, 4af554b |
+| setup margin after the clock tree | 0.435 ns and 1.0 ns | +0.602 ns and +6.970 ns | F1, 4af554b |
+| port-register skew, clk_core | 0.5 ns | 0.252 ns, insertion delay 1.88 ns | F1 sign-off, 4af554b |
 | station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, 4af554b |
 | drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, 4af554b |
-| utilization | 52% | 51.9% | P2, e683290 |
-| outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um, die 1,928.16 x 1,296.54 um (2,499,956 um2) | P2, e683290 |
-| cells | 66,000 x 1.5 at synthesis | 46,659 logic cells (94,998 with synthesis buffers) | P1, 06fd5a9 |
+| utilization | 52% | 52.0% after global placement | P3, 4af554b |
+| outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um, die 1,928.16 x 1,296.54 um (2,499,937 um2) | F1 sign-off, 4af554b |
+| cells | 66,000 x 1.5 at synthesis | 95,023 with synthesis buffers, 46,659 logic cells | F1 sign-off and P1 |
 | RTL line and branch coverage | 90% | 100% and 100% | signoff coverage, 4af554b |
 | mutants caught | 85% and 70% | 93.3% and 95% | signoff mutants, 4af554b |
+| routing and antennas | no violation | 0 and 0 | F1 sign-off, 4af554b |
+| RC correlation, 500 worst routed paths | 3% mean, 10% worst | 20.9% and 47.3%, global-route estimate high | F1, 4af554b |
 | static IR drop | 3% per rail | not run yet | |
-| RC correlation, 500 worst routed paths | 3% mean, 10% worst | not run yet | |
-| DRC and LVS | no marker | not run yet | |
+| DRC and LVS | no marker | not ended yet | |
+
+Gate-level simulation of the synthesized and final netlists, equivalence, the
+RTL comparison, structure and crossings passed on F1. Power, IR drop, DRC, LVS,
+rebuilt views, faults and the record have not been run to the end.
 
 ## RTL freeze
 
@@ -98,6 +105,10 @@ expects it to fail (`check-floorplan-faults`, `scan-sim-faults`,
 
 ## Open items
 
-- Clock tree synthesis, routing, fill, GDS and the full sign-off run are in progress and have not passed.
-- Three mutants survive with no port-visible test: the core's access-request synchroniser first stage without reset, the pipeline clock-gate enable stuck at 1, and the coefficient SRAM's read enable during writes. The reasons are in the testbench's notes for the mutant runs.
+- Sign-off misses of run F1, listed with figures in `signoff/pending`: slow-corner setup (-0.707 ns, caused mainly by hold delay cells on a net shared with a scan-shift hold path), clock slew on one pin (172 ps against 150 ps), SRAM input slew and output load, fanout 16 on two gated clock roots, and ports without buffers.
+- Own checks that fail: the placement margin at 8 threads (+0.861 ns against 0.870 ns) and the RC correlation (20.9% mean, 47.3% worst), whose per-layer RC is not yet calibrated against extraction.
+- The flow's own extracted timing of F1 reads 2 ns better than sign-off on the same path; the cause is not found.
+- Not run to the end: power, IR drop, DRC, LVS and the record. No ECO stage exists yet.
+- Three mutants survive with no port-visible test: the first stage of the core's access-request synchroniser without reset, the pipeline clock-gate enable stuck at 1, and the coefficient SRAM's read enable during writes.
 - Under Verilator the test-mode reset bypass takes effect one edge late, so the bench accepts the first or the second edge in test mode.
+- `signoff`'s port-register skew and insertion delay figures stand in for an own script, because the command measures both.
