@@ -31,16 +31,55 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins held back"
 
 # ============================================================================
+# Ports and SRAM inputs
+# ============================================================================
+
+buffer_ports -inputs -outputs
+
+# An SRAM input that shares its net with logic gets a buffer of its own. Hold
+# repair then delays the SRAM branch alone, where its long hold time needs
+# it, and leaves the register paths on the same net untouched.
+set shared 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set by_net [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT"} {
+        incr loads
+      } elseif {[$other getIoType] eq "OUTPUT"} {
+        set driver [[[$other getInst] getMaster] getName]
+      }
+    }
+    if {$loads > 1 && ![string match sg13g2_tie* $driver]} {
+      dict lappend by_net [$net getName] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  dict for {net pins} $by_net {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -buffer_name sram_input_$shared -net_name sram_input_$shared
+    incr shared
+  }
+}
+puts "cts: $shared SRAM input nets given their own buffer"
+
+# ============================================================================
 # Trees
 # ============================================================================
 
-# The kit's fanout limit of 8 binds the clock nets too. The builder puts the
+# The kit's fanout limit of 8 binds the clock nets too. Without a cluster
+# diameter the builder gave the roots of gated trees 16 loads. It puts the
 # clock gates on its macro tree, whose clusters are held to 250 um. No
 # non-default rule is applied, because repair after the tree can stop on one
 # (ODB-0445).
 clock_tree_synthesis -root_buf $platform_cts_root -buf_list $platform_cts_buffers \
   -sink_clustering_enable -sink_clustering_size $platform_cts_cluster \
-  -distance_between_buffers 200 -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
   -repair_clock_nets -apply_ndr none
 
 # ============================================================================
@@ -137,6 +176,8 @@ report_corners 4_1_cts_before_repair
 # ============================================================================
 # Repair
 # ============================================================================
+
+repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 
 set margins $::env(SETUP_MARGIN_CTS)
 repair_setup_with_margins $margins -max_utilization $::env(MAX_UTILIZATION_REPAIR) -repair_tns 100

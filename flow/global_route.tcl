@@ -27,9 +27,11 @@ report_corners 5_1_grt_before_repair
 # ============================================================================
 
 # The routed wires show hold misses that placement estimates hid, mostly at
-# SRAM inputs, whose hold time reaches 1 ns at the slow corner. Setup is left
-# alone, because it reads pessimistic until the wires are extracted.
+# SRAM inputs, whose hold time reaches 1 ns at the slow corner, and slew and
+# load limits broken on long nets. Setup is left alone, because it reads
+# pessimistic until the wires are extracted.
 global_route -start_incremental
+repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 unset_dont_use $platform_hold_buffers
 
 # Extracted, the SRAMs were clocked up to 0.45 ns later against their launching
