@@ -27,6 +27,7 @@ F1      4af554b  detailed placement  +0.861 ns  0        n/a     n/a       n/a  
 F1      4af554b  clock tree          +0.602 ns  0        +0.027  n/a       n/a    759,210     54.5%
 F1      4af554b  global route        -0.029 ns  -0.032   +0.030  0         n/a    n/a         55.1%
 F1      4af554b  final, sign-off     -0.707 ns  -15.92   +0.008  0         0      772,699     55.1%
+F2      f8f9dbb  final, sign-off     -0.410 ns  -3.441   -0.081  0         0      783,794     55.5%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 
 P3 is the clean-checkout CI run at 4 threads, F1 the full pass at 8 threads on
@@ -179,4 +180,28 @@ RC correlation         20.9% mean and 47.3% worst, estimate high         fail
 
 Not run on F1: power, IR drop, DRC and LVS (started, not ended), rebuilt views,
 goals, faults and record. No ECO has been applied.
+
+2.5 F2, port and SRAM input buffers
+-----------------------------------
+
+Run F2 repeated F1 with the fixes its sign-off called for: buffers on every port,
+an own buffer for each SRAM input that shares its net with logic (so that hold
+repair delays only the SRAM branch), slew and load repair after the tree and at
+global routing, and a cluster diameter for the clock tree. Sign-off of the final
+database:
+
+======================  =====================  =====================
+figure                  F1                     F2
+======================  =====================  =====================
+setup, slow corner      -0.707 ns, 51 ends     -0.410 ns, 26 ends
+hold, worst corner      +0.008 ns              -0.081 ns, 9 ends (fast)
+fanout limit            3 pins over            pass
+port buffers            280 ports without      pass
+clock slew (typical)    172.4 ps, 1 pin        169.3 ps, 2 pins
+router violations       0                      0
+======================  =====================  =====================
+
+The remaining setup misses start at the same combine register. The hold misses
+are all at scan inputs. Decks, power, IR drop and the own checks were not run on
+F2.
 

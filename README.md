@@ -20,20 +20,21 @@ line, and the klystron table on the west.
 
 ## Targets and results
 
-The block is **not signed off**. Run F1 took it from synthesis to GDS, and
-sign-off on that layout still fails setup at the slow corner, clock slew on one
-pin and the electrical limits, and two of the project's own checks fail. The
+The block is **not signed off**. Runs F1 and F2 took it from synthesis to GDS,
+and sign-off on the F2 layout still fails setup at the slow corner, hold at scan
+inputs, clock slew on two pins and slew and load limits, and two of the
+project's own checks fail on F1. The
 open items with their figures are in `signoff/pending`. Each figure below names
 its run and the commit that made it. Runs are described in `runs/runs.rst`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, clk_core, slow corner with 5% OCV, extracted | 0 ns | -0.707 ns on 51 endpoints (typical +2.95 ns) | F1 sign-off, 4af554b |
-| hold, every mode and corner | 0 ns | +0.008 ns (fast corner) | F1 sign-off, 4af554b |
+| setup, clk_core, slow corner with 5% OCV, extracted | 0 ns | -0.410 ns on 26 endpoints | F2 sign-off, f8f9dbb |
+| hold, every mode and corner | 0 ns | -0.081 ns on 9 scan-input endpoints (fast corner) | F2 sign-off, f8f9dbb |
 | setup margin after placement, clk_core | 0.870 ns | +0.861 ns (8 threads), +0.948 ns (4 threads, global placement) | F1 and P3, 4af554b |
 | setup margin after placement, clk_fabric | 2.0 ns | +7.050 ns | F1, 4af554b |
 | setup margin after the clock tree | 0.435 ns and 1.0 ns | +0.602 ns and +6.970 ns | F1, 4af554b |
-| port-register skew, clk_core | 0.5 ns | 0.252 ns, insertion delay 1.88 ns | F1 sign-off, 4af554b |
+| port-register skew, clk_core | 0.5 ns | 0.347 ns, insertion delay 2.25 ns | F2 sign-off, f8f9dbb |
 | station sample period (`bench_sample_cycles`) | 16 cycles | 16 | bench run workload, 4af554b |
 | drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | bench run workload, 4af554b |
 | utilization | 52% | 52.0% after global placement | P3, 4af554b |
@@ -105,7 +106,7 @@ expects it to fail (`check-floorplan-faults`, `scan-sim-faults`,
 
 ## Open items
 
-- Sign-off misses of run F1, listed with figures in `signoff/pending`: slow-corner setup (-0.707 ns, caused mainly by hold delay cells on a net shared with a scan-shift hold path), clock slew on one pin (172 ps against 150 ps), SRAM input slew and output load, fanout 16 on two gated clock roots, and ports without buffers.
+- Sign-off misses of run F2, listed with figures in `signoff/pending`: slow-corner setup (-0.410 ns on 26 endpoints from the combine register), hold at scan inputs (-0.081 ns), clock slew on two pins (169 ps against 150 ps), slew on the host coefficient enable and load on coefficient SRAM outputs.
 - Own checks that fail: the placement margin at 8 threads (+0.861 ns against 0.870 ns) and the RC correlation (20.9% mean, 47.3% worst), whose per-layer RC is not yet calibrated against extraction.
 - The flow's own extracted timing of F1 reads 2 ns better than sign-off on the same path; the cause is not found.
 - Not run to the end: power, IR drop, DRC, LVS and the record. No ECO stage exists yet.
