@@ -148,7 +148,9 @@ antenna, corners, parasitics, sdc, constrained and exceptions, and port skew
 
 The same path has +2.95 ns at the typical corner, and the flow's own extraction
 of the same database read +1.387 ns at the slow corner, so the flow and sign-off
-disagree by about 2 ns, which is not explained yet. The failing paths all start
+disagree by about 2 ns. The flow's final report extracts with one RC corner and
+without the maximum-RC scaling that sign-off applies at the slow corner, so it
+serves only as a trend; the rest of the gap is not traced yet. The failing paths all start
 at the combine register, which feeds both multiply units. The worst path shows
 the cause of most of the miss:
 
@@ -178,8 +180,10 @@ stage margins          clk_core +0.861 ns after placement (0.870)        fail
 RC correlation         20.9% mean and 47.3% worst, estimate high         fail
 =====================  ================================================  ======
 
-Not run on F1: power, IR drop, DRC and LVS (started, not ended), rebuilt views,
-goals, faults and record. No ECO has been applied.
+Not run on F1: power, IR drop, rebuilt views, goals, faults and record. DRC and
+LVS were started on the F1 GDS; LVS was seen to pass in the run's log, and DRC
+had not ended (its finished rule sets showed no marker), so neither has a
+sign-off report. No ECO has been applied.
 
 2.5 F2, port and SRAM input buffers
 -----------------------------------
