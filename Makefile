@@ -26,8 +26,8 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn place cts grt route final ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
-all: final
+.PHONY: all platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
+all: eco
 
 # ============================================================================
 # Content stamps
@@ -87,6 +87,14 @@ $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5 $(RESULTS)/1_synth.v
 
 $(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn.md5 $(RESULTS)/2_1_floorplan.odb
 	$(call run_stage,pdn,2_2_pdn)
+
+# The IR analysis feeds the grid at the chip's TopMetal2 crossings, written
+# into an include of the sign-off configuration that is committed
+POWER_SOURCES := $(PROJECT_ROOT)/signoff/woodruff_cem.power.toml
+
+power-sources: $(RESULTS)/2_2_pdn.odb
+	POWER_SOURCES=$(POWER_SOURCES) $(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log | grep -E '^(power_sources|Error)'
+	@test -s $(POWER_SOURCES)
 
 # ============================================================================
 # Placement
@@ -167,13 +175,44 @@ $(GDS_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/settings.tcl
 
 # The SRAM views hold bit-cell kit cells with no layout, which the kit's
 # own flow settings allow to stay empty
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
+define stream_gds
 	GDS_ALLOW_EMPTY='$(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)' \
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/6_final.def \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS)/$(1).def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(GDS_LYT) \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 \
-	  || { grep ERROR $(LOGS)/6_final_gds.log | head -n 20; exit 1; }
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$(1)_gds.log 2>&1 \
+	  || { grep ERROR $(LOGS)/$(1)_gds.log | head -n 20; exit 1; }
 	mv $(@:.gds=.part.gds) $@
+endef
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
+	$(call stream_gds,6_final)
+
+# ============================================================================
+# ECO on sign-off parasitics
+# ============================================================================
+
+# Sign-off extracts the routed database, and the ECO repairs against those
+# parasitics. Its result is the database that sign-off judges.
+export ECO_PARASITICS ?= $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
+
+eco_parasitics_INPUTS = $(RESULTS)/6_final.odb
+eco_INPUTS            = $(RESULTS)/6_final.odb flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+eco_SETTINGS          = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
+
+eco: $(RESULTS)/7_eco.gds
+
+$(ECO_PARASITICS)/.done: $(RESULTS)/6_final.odb $(STAMPS)/eco_parasitics.md5
+	@rm -f $@
+	set -o pipefail; signoff run signoff/woodruff_cem.toml --only parasitics -D stage=6_final --out $(dir $(ECO_PARASITICS)) 2>&1 \
+	  | tee $(LOGS)/eco_parasitics.log | tail -n 3
+	@grep -q '^PASS  parasitics' $(LOGS)/eco_parasitics.log
+	@touch $@
+
+$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/.done $(STAMPS)/eco.md5
+	$(call run_stage,eco,7_eco)
+
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb $(GDS_LYT)
+	$(call stream_gds,7_eco)
 
 # ============================================================================
 # Checks
@@ -321,20 +360,20 @@ xcheck-faults:
 # Sign-off
 # ============================================================================
 
-# Rebuilds the layout to GDS, runs the sign-off command with its figures
-# recorded, then every own check on the final layout. Each part runs, and the
+# Rebuilds the layout to GDS through the ECO, runs the sign-off command with
+# its figures recorded, then every own check on the final layout. Each part runs, and the
 # target fails if any of them failed.
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
 OWN_CHECKS  := scan-sim xcheck stage-margins rc-correlation check-floorplan
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/7_eco.gds
 	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/woodruff_cem.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb XCHECK_NETLIST=$(RESULTS)/6_final.v \
-	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/6_final.odb || { status=1; echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_eco.odb XCHECK_NETLIST=$(RESULTS)/7_eco.v \
+	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status

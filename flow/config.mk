@@ -54,6 +54,12 @@ export TARGET_UTILIZATION    = 52
 export UTILIZATION_TOLERANCE = 3
 
 # ============================================================================
+# Power grid
+# ============================================================================
+
+export POWER_FEED_PITCH = 75.6
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -69,3 +75,11 @@ export SETUP_MARGIN_PLACE     = clk_core 0.870 clk_fabric 2.0
 export SETUP_MARGIN_CTS       = clk_core 0.435 clk_fabric 1.0
 export HOLD_SLACK_MARGIN      = 0.03
 export MAX_UTILIZATION_REPAIR = 80
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.06
+export ECO_CLOCK_SLEW   = 0.170

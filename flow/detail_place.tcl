@@ -11,10 +11,12 @@ detailed_placement
 optimize_mirroring
 
 # Legalization moves cells off their global places, so the stage margins are
-# repaired again and the changed cells legalized
+# repaired again and the changed cells legalized. The repair aims 30 ps above
+# each margin, because the second legalization cost 9 ps at 8 threads.
 set margins $::env(SETUP_MARGIN_PLACE)
+set repair_margins [dict map {clock margin} $margins {expr {$margin + 0.030}}]
 estimate_parasitics -placement
-repair_setup_with_margins $margins -max_utilization $::env(MAX_UTILIZATION_REPAIR) -repair_tns 100
+repair_setup_with_margins $repair_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR) -repair_tns 100
 detailed_placement
 check_placement -verbose
 

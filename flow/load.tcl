@@ -53,6 +53,22 @@ proc read_constraints {} {
 }
 
 # ============================================================================
+# Detailed routing with antenna repair
+# ============================================================================
+
+# Rerouted nets can break the ratio again, so repair and route a few rounds
+proc route_with_antennas {stage rounds} {
+  global reports
+  set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $reports/${stage}_antennas.txt
+}
+
+# ============================================================================
 # Stage timer
 # ============================================================================
 

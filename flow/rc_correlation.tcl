@@ -42,6 +42,12 @@ read_sdc $::env(PROJECT_ROOT)/constraints/woodruff_cem_func.sdc
 
 if {$::env(PHASE) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # With two timing corners defined the extraction reaches neither of them,
+  # and the paths were timed without wires, until it is read back as SPEF
+  write_spef $::env(RC_TABLE).spef
+  read_spef $::env(RC_TABLE).spef
+  report_parasitic_annotation
   set ends {}
   foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack \
       -group_path_count $path_count -endpoint_path_count 1] {

@@ -2,13 +2,16 @@
 # woodruff_cem.toml : sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/woodruff_cem.limits.toml"
+include = ["signoff/woodruff_cem.limits.toml", "signoff/woodruff_cem.power.toml"]
 design  = "design.json"
+
+[vars]
+stage = "7_eco"
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+odb   = "build/flow/results/$stage.odb"
+gds   = "build/flow/results/$stage.gds"
 
 # Modes
 

@@ -57,6 +57,28 @@ TRACKS = [
 ROUTE_ADJUSTMENT = [("Metal2", 0.65), ("Metal3", 0.5), ("Metal4", 0.15),
                     ("Metal5", 0.15)]
 
+# ----------------------------------------------------------------------------
+# Wire RC (kohm/um, pF/um, kohm per via cut)
+# ----------------------------------------------------------------------------
+
+# Least-squares fit of each net's extracted R and C (rcx_patterns.rules on the
+# routed design) against the global-route estimate's own length per layer and
+# via count per cut for the same nets. Metal2 also carries the estimate's pin
+# connections, so its capacitance is below the extracted value per micron.
+# Neither model puts wire on Metal1, which takes Metal2's values.
+LAYER_RC = [
+    ("Metal1", 5.857E-04, 9.997E-05),
+    ("Metal2", 5.857E-04, 9.997E-05),
+    ("Metal3", 5.568E-04, 1.560E-04),
+    ("Metal4", 4.358E-04, 1.405E-04),
+    ("Metal5", 4.523E-04, 1.616E-04),
+]
+VIA_RC = [("Via1", 1.449E-02), ("Via2", 1.283E-02), ("Via3", 1.803E-02),
+          ("Via4", 2.001E-02)]
+
+# Layer values weighted by each net class's estimated length per layer
+WIRE_RC = [("signal", 5.405E-04, 1.320E-04), ("clock", 5.335E-04, 1.342E-04)]
+
 # Standard-cell grid
 RAIL_WIDTH = 0.44
 RAIL_PITCH = 7.56
@@ -81,18 +103,6 @@ def stock_dont_use(config):
     if not block:
         sys.exit("make_platform: stock DONT_USE_CELLS not found")
     return block.group(1).replace("\\", " ").split()
-
-
-def layer_rc(path):
-    values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) "
-                             r"-capacitance (\S+)", line)
-            if match:
-                values[match.group(1)] = (float(match.group(2)),
-                                          float(match.group(3)))
-    return values
 
 
 def write(path, text):
@@ -159,25 +169,13 @@ export GRID_TOP_LAYER = {GRID_LAYERS[1]}
         for layer, value in ROUTE_ADJUSTMENT)
         + f"set_routing_layers -signal {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}\n")
 
-    # Per-layer RC: the stock correlation, with Metal1 given Metal2's
-    # capacitance in place of its placeholder, and nothing above Metal5
-    rc = layer_rc(os.path.join(stock, "setRC.tcl"))
-    for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
-        if layer not in rc:
-            sys.exit(f"make_platform: no stock RC for {layer}")
-    resistance, capacitance = rc["Metal1"]
-    rc["Metal1"] = (resistance, max(capacitance, rc["Metal2"][1]))
-    with open(os.path.join(stock, "setRC.tcl")) as handle:
-        stock_rc = handle.read()
-    wires = re.findall(r"^set_wire_rc .*$", stock_rc, re.M)
-    vias = re.findall(r"^set_layer_rc -via (?:Via\d) .*$", stock_rc, re.M)
-    if len(wires) != 2 or len(vias) != 4:
-        sys.exit("make_platform: stock wire or via RC not found")
     write(os.path.join(out, "setRC.tcl"), "".join(
-        f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}\n"
-        for layer, (r, c) in rc.items()
-        if layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"))
-        + "\n".join(wires + vias) + "\n")
+        f"set_layer_rc -layer {layer} -resistance {r:.4E} -capacitance {c:.4E}\n"
+        for layer, r, c in LAYER_RC)
+        + "".join(f"set_wire_rc -{kind} -resistance {r:.4E} -capacitance {c:.4E}\n"
+                  for kind, r, c in WIRE_RC)
+        + "".join(f"set_layer_rc -via {via} -resistance {r:.4E}\n"
+                  for via, r in VIA_RC))
 
     write(os.path.join(out, "pdn.tcl"), f"""\
 add_global_connection -net VDD -pin_pattern {{^VDD$}} -power

@@ -1,0 +1,160 @@
+# ============================================================================
+# eco.tcl : timing and electrical ECO on the routed database
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/report.tcl
+source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+set ::clock_tree_built 1
+
+# The typical corner is loaded too, since clock pin slew is limited there
+set ::env(CORNERS) "slow fast typ"
+load_design $results/6_final.odb
+source $platform_fastroute
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Sign-off parasitics
+# ============================================================================
+
+# The flow's own extraction annotates one corner only, so the repair reads
+# the parasitics that sign-off extracted from this database, one file a corner
+foreach corner $::env(CORNERS) {
+  set files [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
+  if {[llength $files] != 1} {
+    error "eco: expected one $corner SPEF in $::env(ECO_PARASITICS), found [llength $files]"
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
+report_corners 7_eco_before
+
+# ============================================================================
+# Placement before the edits
+# ============================================================================
+
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# A few registers hang on upper tree levels at the end of long wires. Each
+# such group gets a buffer of its own beside it, ahead of timing repair,
+# which then sees its added latency. The limit applies at the slow corner,
+# where slew reads 1.23 times the typical corner's on these pins.
+set clock_groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    dict lappend clock_groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set index 0
+dict for {net pins} $clock_groups {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name clock_slew_$index -net_name clock_slew_$index
+  puts "eco: clock_slew_$index at $location drives [llength $pins] pins of $net"
+  incr index
+}
+
+repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+
+unset_dont_use $platform_hold_buffers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+set_dont_use $platform_dont_use
+report_corners 7_eco_repaired
+
+# ============================================================================
+# Legalization of new and resized cells
+# ============================================================================
+
+# Cells that kept their master and place are locked, so that legalization
+# moves only what the repair added or resized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# ============================================================================
+# Nets to reroute
+# ============================================================================
+
+# Every signal net on a new, resized or moved cell loses its wires, so the
+# incremental global route and the detailed router take it up again
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name before_entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set rewired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $changed] nets on changed cells, $rewired unrouted, $removed cells removed"
+
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+route_with_antennas 7_eco 3
+
+# ============================================================================
+# Fill and views
+# ============================================================================
+
+filler_placement $platform_fill_cells
+check_placement -verbose
+
+finish_stage 7_eco
+write_def $results/7_eco.def
+write_verilog -remove_cells $platform_fill_cells $results/7_eco.v
