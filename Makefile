@@ -26,7 +26,7 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
-.PHONY: all platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
 all: eco
 
 # ============================================================================
@@ -191,28 +191,45 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
 # ECO on sign-off parasitics
 # ============================================================================
 
-# Sign-off extracts the routed database, and the ECO repairs against those
-# parasitics. Its result is the database that sign-off judges.
-export ECO_PARASITICS ?= $(PROJECT_ROOT)/build/signoff/eco_input/parasitics
+# Sign-off extracts the routed database, and each ECO round repairs against
+# those parasitics. Cells that a round adds are timed on estimates until the
+# next extraction, so a second round settles what the first one moved. The
+# last round's database is the one that sign-off judges.
+ECO_INPUT = $(PROJECT_ROOT)/build/signoff/eco_$(1)/parasitics
 
-eco_parasitics_INPUTS = $(RESULTS)/6_final.odb
-eco_INPUTS            = $(RESULTS)/6_final.odb flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-eco_SETTINGS          = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
+eco_parasitics_6_final_INPUTS = $(RESULTS)/6_final.odb
+eco_parasitics_7_1_eco_INPUTS = $(RESULTS)/7_1_eco.odb
+eco_INPUTS                    = flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+eco_SETTINGS                  = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
+                                $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
 
-eco: $(RESULTS)/7_eco.gds
+eco: $(RESULTS)/7_2_eco.gds
 
-$(ECO_PARASITICS)/.done: $(RESULTS)/6_final.odb $(STAMPS)/eco_parasitics.md5
+$(call ECO_INPUT,%)/.done: $(RESULTS)/%.odb $(STAMPS)/eco_parasitics_%.md5
 	@rm -f $@
-	set -o pipefail; signoff run signoff/woodruff_cem.toml --only parasitics -D stage=6_final --out $(dir $(ECO_PARASITICS)) 2>&1 \
-	  | tee $(LOGS)/eco_parasitics.log | tail -n 3
-	@grep -q '^PASS  parasitics' $(LOGS)/eco_parasitics.log
+	set -o pipefail; signoff run signoff/woodruff_cem.toml --only parasitics -D stage=$* --out $(dir $(call ECO_INPUT,$*)) 2>&1 \
+	  | tee $(LOGS)/eco_parasitics_$*.log | tail -n 3
+	@grep -q '^PASS  parasitics' $(LOGS)/eco_parasitics_$*.log
 	@touch $@
 
-$(RESULTS)/7_eco.odb: $(RESULTS)/6_final.odb $(ECO_PARASITICS)/.done $(STAMPS)/eco.md5
-	$(call run_stage,eco,7_eco)
+$(RESULTS)/7_1_eco.odb: export ECO_FROM = 6_final
+$(RESULTS)/7_1_eco.odb: export ECO_TO = 7_1_eco
+$(RESULTS)/7_1_eco.odb: export ECO_PARASITICS = $(call ECO_INPUT,6_final)
+$(RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(call ECO_INPUT,6_final)/.done $(STAMPS)/eco.md5
+	$(call run_stage,eco,7_1_eco)
 
-$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb $(GDS_LYT)
-	$(call stream_gds,7_eco)
+$(RESULTS)/7_2_eco.odb: export ECO_FROM = 7_1_eco
+$(RESULTS)/7_2_eco.odb: export ECO_TO = 7_2_eco
+$(RESULTS)/7_2_eco.odb: export ECO_PARASITICS = $(call ECO_INPUT,7_1_eco)
+$(RESULTS)/7_2_eco.odb: $(RESULTS)/7_1_eco.odb $(call ECO_INPUT,7_1_eco)/.done $(STAMPS)/eco.md5
+	$(call run_stage,eco,7_2_eco)
+
+$(RESULTS)/7_2_eco.gds: $(RESULTS)/7_2_eco.odb $(GDS_LYT)
+	$(call stream_gds,7_2_eco)
+
+# Any script in a session with the flow's views and settings
+tcl:
+	$(OPENROAD) $(SCRIPT)
 
 # ============================================================================
 # Checks
@@ -367,13 +384,13 @@ SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
 OWN_CHECKS  := scan-sim xcheck stage-margins rc-correlation check-floorplan
 
 .PHONY: signoff
-signoff: $(RESULTS)/7_eco.gds
+signoff: $(RESULTS)/7_2_eco.gds
 	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/woodruff_cem.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_eco.odb XCHECK_NETLIST=$(RESULTS)/7_eco.v \
-	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_2_eco.odb XCHECK_NETLIST=$(RESULTS)/7_2_eco.v \
+	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_2_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status

@@ -518,7 +518,10 @@ The grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pin
 and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the
 chip. Signals are routed on Metal2 to Metal5. The static drop limit is 3% on each
 rail, analysed with the supply fed where the chip's TopMetal2 straps cross the
-TopMetal1 pins.
+TopMetal1 pins. For that analysis the TopMetal2 straps are taken west to east,
+every 75.6 um for each supply and the two supplies half a pitch apart, which
+gives 459 VDD and 442 VSS feed points. The chip's grid must feed the block at
+least this densely.
 
 9 Timing Budget
 ===============
@@ -561,3 +564,11 @@ clk_fabric     2.000 ns         1.000 ns
 
 Hold is repaired at the fast corner with 50 ps of uncertainty. No multicycle path
 is used.
+
+The last violations are repaired on the routed layout in two ECO rounds. Each
+round times the layout with the parasitics that sign-off extracts from it, at the
+slow, typical and fast corners, and repairs slew and load to 20% and 25% inside
+their limits, setup to 50 ps and hold to 60 ps. Clock pins whose slew exceeds
+170 ps at the slow corner (about 138 ps at the typical corner) get a buffer
+beside them. Only new and resized cells move, and only their nets are routed
+again.

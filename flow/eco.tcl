@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 
 # The typical corner is loaded too, since clock pin slew is limited there
 set ::env(CORNERS) "slow fast typ"
-load_design $results/6_final.odb
+load_design $results/$::env(ECO_FROM).odb
 source $platform_fastroute
 
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner [lindex $files 0]
 }
-report_corners 7_eco_before
+report_corners $::env(ECO_TO)_before
 
 # ============================================================================
 # Placement before the edits
@@ -35,9 +35,13 @@ report_corners 7_eco_before
 
 remove_fillers
 
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 global_route -start_incremental
@@ -68,18 +72,73 @@ dict for {net pins} $clock_groups {
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name clock_slew_$index -net_name clock_slew_$index
-  puts "eco: clock_slew_$index at $location drives [llength $pins] pins of $net"
+    -buffer_name clock_slew_$::env(ECO_TO)_$index -net_name clock_slew_$::env(ECO_TO)_$index
+  puts "eco: clock_slew_$::env(ECO_TO)_$index at $location drives [llength $pins] pins of $net"
   incr index
 }
 
-repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+# The repair sizes split nets from their placement, and their routes came out
+# longer: a hold cell's net read 372 fF extracted where it saw none over the
+# limit. Slew and load are therefore repaired to within margins of their
+# limits, and again after hold repair, whose delay cells drive slowly.
+set design_margins [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
+repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+
+# Pins that the extracted view still shows over a limit, as reported
+proc violating_pins {check} {
+  close [file tempfile file .rpt]
+  report_check_types -$check -violators -max_count 100000 -no_line_splits > $file
+  set pins {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "*VIOLATED*" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {[llength $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $in
+  file delete $file
+  return [lsort -unique $pins]
+}
+
+proc pin_location {pin} {
+  global block
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Those nets are split by hand. An overloaded driver gets a strong buffer
+# beside it for all its loads, and a load with a slow edge gets one beside it.
+# The buffers are kept from timing repair, which otherwise removed them all.
+set split 0
+foreach pin [violating_pins max_capacitance] {
+  if {[get_property $pin direction] ne "output"} continue
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [pin_location $pin] \
+    -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
+  set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
+  puts "eco: electrical_$::env(ECO_TO)_$split for the load on [get_full_name $pin]"
+  incr split
+}
+foreach pin [violating_pins max_slew] {
+  if {[get_property $pin direction] ne "input"} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
+    -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
+  set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
+  puts "eco: electrical_$::env(ECO_TO)_$split for the slew at [get_full_name $pin]"
+  incr split
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 
 unset_dont_use $platform_hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use
-report_corners 7_eco_repaired
+repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+report_corners $::env(ECO_TO)_repaired
 
 # ============================================================================
 # Legalization of new and resized cells
@@ -90,7 +149,7 @@ report_corners 7_eco_repaired
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -114,7 +173,7 @@ check_placement -verbose
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -140,13 +199,13 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets on changed cells, $rewired unrouted, $removed cells removed"
 
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
 
 # ============================================================================
 # Detailed routing
 # ============================================================================
 
-route_with_antennas 7_eco 3
+route_with_antennas $::env(ECO_TO) 3
 
 # ============================================================================
 # Fill and views
@@ -155,6 +214,6 @@ route_with_antennas 7_eco 3
 filler_placement $platform_fill_cells
 check_placement -verbose
 
-finish_stage 7_eco
-write_def $results/7_eco.def
-write_verilog -remove_cells $platform_fill_cells $results/7_eco.v
+finish_stage $::env(ECO_TO)
+write_def $results/$::env(ECO_TO).def
+write_verilog -remove_cells $platform_fill_cells $results/$::env(ECO_TO).v
