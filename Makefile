@@ -34,7 +34,8 @@ all: eco
 # ============================================================================
 
 # A stage reruns when the content of its inputs or settings changes, never on
-# a file's date alone.
+# a file's date alone. Each rule names the stage before ahead of its stamp, so
+# that the stamp reads that stage's new result.
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
 	@{ for f in $($*_INPUTS); do md5sum < $$f; done; echo '$($*_SETTINGS)'; } | md5sum > $@.new
@@ -62,7 +63,7 @@ synth_SETTINGS = $(VERILOG_FILES) $(VERILOG_TOP_PARAMS) $(SYNTH_HDL_FRONTEND) $(
 
 synth: $(RESULTS)/1_synth.v
 
-$(RESULTS)/1_synth.v: $(STAMPS)/synth.md5 $(PLATFORM_DIR)/settings.tcl
+$(RESULTS)/1_synth.v: $(PLATFORM_DIR)/settings.tcl $(STAMPS)/synth.md5
 	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth
 	set -o pipefail; /usr/bin/time -f 'synth %e s' $(ORFS) synth 2>&1 | tail -n 40
@@ -82,10 +83,10 @@ pdn_INPUTS         = $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_TCL) $(PL
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5 $(RESULTS)/1_synth.v
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(STAMPS)/floorplan.md5
 	$(call run_stage,floorplan,2_1_floorplan)
 
-$(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn.md5 $(RESULTS)/2_1_floorplan.odb
+$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/pdn.md5
 	$(call run_stage,pdn,2_2_pdn)
 
 # The IR analysis feeds the grid at the chip's TopMetal2 crossings, written
@@ -108,10 +109,10 @@ detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR)
 
 place: $(RESULTS)/3_2_detail_place.odb
 
-$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.md5 $(RESULTS)/2_2_pdn.odb
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_2_pdn.odb $(STAMPS)/global_place.md5
 	$(call run_stage,global_place,3_1_global_place)
 
-$(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place.md5 $(RESULTS)/3_1_global_place.odb
+$(RESULTS)/3_2_detail_place.odb: $(RESULTS)/3_1_global_place.odb $(STAMPS)/detail_place.md5
 	$(call run_stage,detail_place,3_2_detail_place)
 
 define run_stage
@@ -128,8 +129,6 @@ cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.
 cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR)
 
 cts: $(RESULTS)/4_1_cts.odb
-
-# The stage before is built first, so that each stamp reads its new result
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 	$(call run_stage,cts,4_1_cts)
