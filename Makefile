@@ -26,6 +26,9 @@ ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
 STAGE_TCL   := flow/load.tcl flow/report.tcl
 
+# Stamps and extraction marks are kept, so that a later call finds them
+.SECONDARY:
+
 .PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
 all: eco
 

@@ -209,3 +209,45 @@ The remaining setup misses start at the same combine register. The hold misses
 are all at scan inputs. Decks, power, IR drop and the own checks were not run on
 F2.
 
+
+2.6 E1 and E2, ECO trials on the F2 database
+--------------------------------------------
+
+The gap of about 2 ns between the flow's final report and sign-off (record 2.4)
+was traced to the flow's extraction: with the slow and fast corners defined,
+``extract_parasitics`` annotated neither, so the final report and the RC
+correlation check timed every path without wires (``report_parasitic_annotation``
+found 58,639 unannotated drivers). Both now write the extraction as SPEF and
+read it back. The same cause made the correlation check's figures meaningless.
+Against the extraction read back, the stock per-layer RC read 5.4% mean and
+10.6% worst error, and a least-squares fit of each net's extracted R and C
+against the estimate's own length per layer and via count (53,878 nets, R² of
+0.95 for C and 0.96 for R) read 1.7% and -7.1% on the F2 databases. The fitted
+values are now the flow's.
+
+Trial E1 ran one round of the new ECO stage on the F2 database, repairing
+against the SPEF that sign-off extracted from it. With those parasitics the flow
+read exactly sign-off's figures (-0.410 ns setup, -0.081 ns hold at the fast
+corner). The repair added 8 buffers, 4 resized cells, 2 clock buffers beside
+registers hung on upper tree levels, and 149 hold cells, and rerouted 166 nets in
+15 minutes. Sign-off of the result (``--only timing,routing,antenna``):
+
+======================  =====================  =====================
+figure                  F2                     E1
+======================  =====================  =====================
+setup, slow corner      -0.410 ns, 26 ends     pass
+hold, fast corner       -0.081 ns, 9 ends      -0.035 ns, 1 end
+clock slew (typical)    169.3 ps, 2 pins       pass
+electrical slew         3.28 ns, 5 pins        0.71 ns (0.595), 3 pins
+electrical load         372 fF, 13 pins        82 fF (64), 10 pins
+routing, antenna        pass                   pass
+======================  =====================  =====================
+
+The one hold miss is at the scan input of a register whose clock the ECO had
+buffered: the new clock net was timed on estimates until routed. The electrical
+misses are at coefficient SRAM outputs, whose capture registers stand up to
+500 um from the pins, and at two SRAM inputs. The resizer judges a split net by
+its own estimate and saw none of these over the limit. Trial E2 added an explicit
+buffer beside each pin still over a limit in the extracted view, but timing
+repair removed every one of them again, so the buffers are now kept from it, and
+a second round settles what the first one moved.

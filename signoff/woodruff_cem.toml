@@ -84,3 +84,8 @@ reason = "the cavity index is 4P + c, so its top bit is the fixed pipeline numbe
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
+
+# Layout decks
+
+[decks]
+extra_rules = false
