@@ -520,7 +520,7 @@ chip. Signals are routed on Metal2 to Metal5. The static drop limit is 3% on eac
 rail, analysed with the supply fed where the chip's TopMetal2 straps cross the
 TopMetal1 pins. For that analysis the TopMetal2 straps are taken west to east,
 every 75.6 um for each supply and the two supplies half a pitch apart, which
-gives 459 VDD and 442 VSS feed points. The chip's grid must feed the block at
+gives 439 VDD and 442 VSS feed points. The chip's grid must feed the block at
 least this densely.
 
 9 Timing Budget

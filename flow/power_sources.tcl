@@ -21,17 +21,19 @@ set high  [expr {double([$core yMax]) / $dbu}]
 # TopMetal1 straps
 # ============================================================================
 
-proc strap_centres {net_name} {
+# Straps stop at some macros, so each keeps its own span
+proc straps {net_name} {
   global block dbu
-  set centres {}
+  set spans {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
       if {[$box getDY] < 10 * [$box getDX]} continue
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend spans [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-  return [lsort -real -unique $centres]
+  return [lsort -real -index 0 $spans]
 }
 
 # ============================================================================
@@ -45,18 +47,21 @@ puts $out ""
 puts $out "\[power\]"
 set start [expr {$low + $pitch / 4.0}]
 foreach net {VDD VSS} {
-  set xs [strap_centres $net]
-  if {![llength $xs]} {
+  set spans [straps $net]
+  if {![llength $spans]} {
     error "power_sources: no TopMetal1 strap on $net"
   }
   set points {}
   for {set y $start} {$y < $high} {set y [expr {$y + $pitch}]} {
-    foreach x $xs {
-      lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+    foreach span $spans {
+      lassign $span x bottom top
+      if {$y > $bottom + 1.0 && $y < $top - 1.0} {
+        lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+      }
     }
   }
   puts $out "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  puts "power_sources: $net [llength $xs] straps, [llength $points] feed points"
+  puts "power_sources: $net [llength $spans] strap pieces, [llength $points] feed points"
   set start [expr {$start + $pitch / 2.0}]
 }
 close $out
