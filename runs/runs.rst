@@ -28,9 +28,17 @@ F1      4af554b  clock tree          +0.602 ns  0        +0.027  n/a       n/a  
 F1      4af554b  global route        -0.029 ns  -0.032   +0.030  0         n/a    n/a         55.1%
 F1      4af554b  final, sign-off     -0.707 ns  -15.92   +0.008  0         0      772,699     55.1%
 F2      f8f9dbb  final, sign-off     -0.410 ns  -3.441   -0.081  0         0      783,794     55.5%
+E1      6f28709  ECO on F2           pass       0        -0.035  0         0      n/a         n/a
+F3      6f28709  detailed placement  +1.295 ns  0        n/a     n/a       n/a    692,284     51.8%
+F3      6f28709  clock tree          +0.942 ns  0        +0.030  n/a       n/a    761,554     54.6%
+F3      6f28709  global route        +0.012 ns  0        +0.030  0         n/a    773,034     55.1%
+F3      18985f8  two ECO rounds      -0.134 ns  -0.134   +0.059  0         0      n/a         n/a
+S1      18985f8  two ECO rounds      -0.131 ns  -0.131   +0.058  0         0      776,821     55.2%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 
-P3 is the clean-checkout CI run at 4 threads, F1 the full pass at 8 threads on
+Rows E1, F3 after the ECO and S1 are sign-off's figures. S1 is the clean-checkout
+``make signoff``, whose DRC column is KLayout's deck. P3 is the clean-checkout CI
+run at 4 threads, F1 the full pass at 8 threads on
 the RTL with the changed acceptance rule (commit 144d926). Hold is the worst of
 the slow and fast corners. The final row is sign-off's extraction at the slow
 corner with its maximum RC (``signoff run --only timing,placement,macros,grid,
@@ -251,3 +259,112 @@ its own estimate and saw none of these over the limit. Trial E2 added an explici
 buffer beside each pin still over a limit in the extracted view, but timing
 repair removed every one of them again, so the buffers are now kept from it, and
 a second round settles what the first one moved.
+
+2.7 F3, calibrated RC and two ECO rounds
+----------------------------------------
+
+Run F3 (commit 6f28709 for the stages to GDS, 18985f8 for the ECO) used the
+fitted wire RC from placement on, 8 threads to the GDS and 4 for the ECO. With
+estimates that match extraction, every stage margin was met with room, where F1
+had missed the placement margin:
+
+==================  ===========  =========  =========
+stage               clk_core     margin     clk_fabric
+==================  ===========  =========  =========
+global placement    +1.302 ns    0.870 ns   +7.438 ns
+detailed placement  +1.295 ns    0.870 ns   +7.377 ns
+clock tree          +0.942 ns    0.435 ns   +7.112 ns
+global route        +0.012 ns    n/a        +6.806 ns
+==================  ===========  =========  =========
+
+Global routing reads 0.8 ns below the tree stage, and hold repair there added
+630 delay cells. The routed database read -0.223 ns in the flow's own extraction
+(nominal RC) and -0.754 ns on 447 endpoints with sign-off's parasitics (maximum
+RC at the slow corner), so the ECO stage carried the closure:
+
+==========================  ==================  ==================  ==================
+figure (sign-off's view)    before the ECO      after round 1       after round 2
+==========================  ==================  ==================  ==================
+setup, slow corner          -0.754 ns           -0.132 ns           -0.134 ns, 1 end
+hold, fast corner           +0.004 ns           +0.058 ns           +0.059 ns
+cells added or resized      n/a                 118 hold, 13 buf,   1 hold, 9 buf,
+                                                21 split, 68 sized  1 split, 7 sized
+nets rerouted               n/a                 286                 19
+run time (4 threads)        n/a                 32 min              23 min
+==========================  ==================  ==================  ==================
+
+Sign-off of the F3 result (``--only timing,routing,antenna,placement``) passed
+hold at every corner, clock slew, every slew, load and fanout limit, routing and
+antennas, and failed setup only:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.13412 ns (at least 0),
+        u_klystron.u_table.read_data[30]$_DFF_P_/Q to
+        u_klystron.g_product[3].partial_gain_high[14]$_DFF_P_/D;
+        1 of 7851 endpoints miss
+
+The second round had read +0.059 ns on this path. The nets an ECO round changes
+are timed without wires until the next extraction (the resizer has no parasitic
+estimate next to the SPEF it read), so its view is optimistic on exactly the
+nets it touched. The RC correlation check on F3 passed (500 paths, 1.84% mean
+error, 9.93% worst). Power was 23.3 mW on the workload. The IR analysis stopped
+on a feed point beside a VDD strap that ends at a macro, which the feed-point
+generator now handles.
+
+2.8 S1, make signoff on a clean checkout
+----------------------------------------
+
+Run S1 is ``make signoff`` at 8 threads on a clean clone of commit 18985f8 with
+an empty home folder. Its stages to the routed database gave the same reports
+as F3, figure for figure, since a run repeats at a fixed thread count. The two
+ECO rounds ran at 8 threads (16 and 13 minutes) and differ from F3's in detail.
+Before the sign-off step the clone was brought to commit 61c6074, which changes
+only the pending list, the decks setting and the IR feed points, and the
+sign-off step was started again with ``make -o 7_2_eco.gds signoff`` after the
+first attempt, without a home folder at all, crashed Magic in LVS and used the
+feed points that 61c6074 corrects. Synthesis to the GDS took 42 minutes, the
+ECO with its two extractions 34, sign-off 17.
+
+The verdict was ``SIGNOFF OPEN woodruff_cem (not signed off): 27 passed; open:
+slack``. The worst paths of each mode and corner:
+
+=====  ======  ===========  ==============================================================
+mode   corner  slack (ns)   worst path
+=====  ======  ===========  ==============================================================
+func   slow    setup -0.131 u_klystron.u_table.read_data[30] to g_product[3].partial_gain_high[14]
+func   slow    hold +0.212  circulator RAM capture read_data[15] to vf_late[14]
+func   typ     setup +3.307 same as the slow corner
+func   typ     hold +0.113  same as the slow corner
+func   fast    setup +4.098 g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
+func   fast    hold +0.058  scan_in[6] to g_pipeline[0] main_result[20]
+shift  slow    setup +7.003 host read data crossing, access_read_data[1] to ahb_hrdata[1]
+shift  slow    hold +0.212  as in func
+shift  typ     setup +7.693 as at the slow corner
+shift  typ     hold +0.113  as in func
+shift  fast    setup +8.074 as at the slow corner
+shift  fast    hold +0.058  as in func
+=====  ======  ===========  ==============================================================
+
+The one failing path ends in an xnor2_1 driving 146 fF with a 1.86 ns slew into
+the product register, which stands far from its cone. Both ECO rounds left it,
+because the nets they changed on it were timed without wires. Other figures:
+DRC 0 markers (main, front-end, back-end and well rule sets), LVS clean, IR drop
+0.09% (1.07 mV) with 439 VDD and 442 VSS feed points, power 23.3 mW (clock
+8.9 mW, macros 2.4 mW), clock pin slew 69 ps at the typical corner, port skew
+0.201 ns, insertion delay 2.14 ns at the slow corner, utilization 55.2% with the
+repair cells. The own checks gave:
+
+=====================  ================================================  ======
+check                  figure                                            result
+=====================  ================================================  ======
+scan shift             8 chains of the final netlist, 0 wrong bits       pass
+four-state reset       RTL: no unknown; final netlist: scan_out[4:0]     fail
+stage margins          +1.295 / +0.942 ns on clk_core (0.870 / 0.435)    pass
+RC correlation         1.85% mean, 9.98% worst, 500 paths                pass
+=====================  ================================================  ======
+
+The reset simulation of the final netlist fails because five core chains end on
+registers without reset, whose scan outputs stay unknown in functional mode.
+The synthesized netlist, which has no chains, passed in F1. The next scan stitch
+must end each chain on a reset register.
