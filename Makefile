@@ -195,17 +195,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
 
 # Sign-off extracts the routed database, and each ECO round repairs against
 # those parasitics. Cells that a round adds are timed on estimates until the
-# next extraction, so a second round settles what the first one moved. The
-# last round's database is the one that sign-off judges.
+# next extraction, so a second full round settles what the first one moved,
+# and a last round only resizes. Its database is the one that sign-off judges.
 ECO_INPUT = $(PROJECT_ROOT)/build/signoff/eco_$(1)/parasitics
 
-eco_parasitics_6_final_INPUTS = $(RESULTS)/6_final.odb
-eco_parasitics_7_1_eco_INPUTS = $(RESULTS)/7_1_eco.odb
-eco_INPUTS                    = flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-eco_SETTINGS                  = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
-                                $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
+eco_INPUTS   = flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+eco_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
+               $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
 
-eco: $(RESULTS)/7_2_eco.gds
+eco: $(RESULTS)/7_3_eco.gds
 
 $(call ECO_INPUT,%)/.done: $(RESULTS)/%.odb $(STAMPS)/eco_parasitics_%.md5
 	@rm -f $@
@@ -214,20 +212,24 @@ $(call ECO_INPUT,%)/.done: $(RESULTS)/%.odb $(STAMPS)/eco_parasitics_%.md5
 	@grep -q '^PASS  parasitics' $(LOGS)/eco_parasitics_$*.log
 	@touch $@
 
-$(RESULTS)/7_1_eco.odb: export ECO_FROM = 6_final
-$(RESULTS)/7_1_eco.odb: export ECO_TO = 7_1_eco
-$(RESULTS)/7_1_eco.odb: export ECO_PARASITICS = $(call ECO_INPUT,6_final)
-$(RESULTS)/7_1_eco.odb: $(RESULTS)/6_final.odb $(call ECO_INPUT,6_final)/.done $(STAMPS)/eco.md5
-	$(call run_stage,eco,7_1_eco)
+# One round: the database before, the round, and its kind
+define eco_round
+eco_parasitics_$(1)_INPUTS = $(RESULTS)/$(1).odb
 
-$(RESULTS)/7_2_eco.odb: export ECO_FROM = 7_1_eco
-$(RESULTS)/7_2_eco.odb: export ECO_TO = 7_2_eco
-$(RESULTS)/7_2_eco.odb: export ECO_PARASITICS = $(call ECO_INPUT,7_1_eco)
-$(RESULTS)/7_2_eco.odb: $(RESULTS)/7_1_eco.odb $(call ECO_INPUT,7_1_eco)/.done $(STAMPS)/eco.md5
-	$(call run_stage,eco,7_2_eco)
+$(RESULTS)/$(2).odb: export ECO_FROM = $(1)
+$(RESULTS)/$(2).odb: export ECO_TO = $(2)
+$(RESULTS)/$(2).odb: export ECO_KIND = $(3)
+$(RESULTS)/$(2).odb: export ECO_PARASITICS = $(call ECO_INPUT,$(1))
+$(RESULTS)/$(2).odb: $(RESULTS)/$(1).odb $(call ECO_INPUT,$(1))/.done $(STAMPS)/eco.md5
+	$$(call run_stage,eco,$(2))
+endef
 
-$(RESULTS)/7_2_eco.gds: $(RESULTS)/7_2_eco.odb $(GDS_LYT)
-	$(call stream_gds,7_2_eco)
+$(eval $(call eco_round,6_final,7_1_eco,full))
+$(eval $(call eco_round,7_1_eco,7_2_eco,full))
+$(eval $(call eco_round,7_2_eco,7_3_eco,timing))
+
+$(RESULTS)/7_3_eco.gds: $(RESULTS)/7_3_eco.odb $(GDS_LYT)
+	$(call stream_gds,7_3_eco)
 
 # Any script in a session with the flow's views and settings
 tcl:
@@ -386,13 +388,13 @@ SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
 OWN_CHECKS  := scan-sim xcheck stage-margins rc-correlation check-floorplan
 
 .PHONY: signoff
-signoff: $(RESULTS)/7_2_eco.gds
+signoff: $(RESULTS)/7_3_eco.gds
 	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/woodruff_cem.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_2_eco.odb XCHECK_NETLIST=$(RESULTS)/7_2_eco.v \
-	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_2_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_3_eco.odb XCHECK_NETLIST=$(RESULTS)/7_3_eco.v \
+	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_3_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	exit $$status

@@ -565,10 +565,11 @@ clk_fabric     2.000 ns         1.000 ns
 Hold is repaired at the fast corner with 50 ps of uncertainty. No multicycle path
 is used.
 
-The last violations are repaired on the routed layout in two ECO rounds. Each
+The last violations are repaired on the routed layout in three ECO rounds. Each
 round times the layout with the parasitics that sign-off extracts from it, at the
-slow, typical and fast corners, and repairs slew and load to 20% and 25% inside
-their limits, setup to 50 ps and hold to 60 ps. Clock pins whose slew exceeds
-170 ps at the slow corner (about 138 ps at the typical corner) get a buffer
-beside them. Only new and resized cells move, and only their nets are routed
-again.
+slow, typical and fast corners. The first two repair slew and load to 20% and 25%
+inside their limits, setup to 50 ps and hold to 60 ps, and clock pins whose slew
+exceeds 170 ps at the slow corner (about 138 ps at the typical corner) get a
+buffer beside them. The third only resizes cells for setup and repairs hold,
+because a buffer's new nets are timed without wires until the next extraction.
+Only new and resized cells move, and only their nets are routed again.

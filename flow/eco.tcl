@@ -50,40 +50,6 @@ global_route -start_incremental
 # Repair
 # ============================================================================
 
-# A few registers hang on upper tree levels at the end of long wires. Each
-# such group gets a buffer of its own beside it, ahead of timing repair,
-# which then sees its added latency. The limit applies at the slow corner,
-# where slew reads 1.23 times the typical corner's on these pins.
-set clock_groups [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    dict lappend clock_groups [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set index 0
-dict for {net pins} $clock_groups {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name clock_slew_$::env(ECO_TO)_$index -net_name clock_slew_$::env(ECO_TO)_$index
-  puts "eco: clock_slew_$::env(ECO_TO)_$index at $location drives [llength $pins] pins of $net"
-  incr index
-}
-
-# The repair sizes split nets from their placement, and their routes came out
-# longer: a hold cell's net read 372 fF extracted where it saw none over the
-# limit. Slew and load are therefore repaired to within margins of their
-# limits, and again after hold repair, whose delay cells drive slowly.
-set design_margins [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
-repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
-
 # Pins that the extracted view still shows over a limit, as reported
 proc violating_pins {check} {
   close [file tempfile file .rpt]
@@ -110,34 +76,79 @@ proc pin_location {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Those nets are split by hand. An overloaded driver gets a strong buffer
-# beside it for all its loads, and a load with a slow edge gets one beside it.
-# The buffers are kept from timing repair, which otherwise removed them all.
-set split 0
-foreach pin [violating_pins max_capacitance] {
-  if {[get_property $pin direction] ne "output"} continue
-  set net [get_nets -of_objects $pin]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [pin_location $pin] \
-    -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
-  set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
-  puts "eco: electrical_$::env(ECO_TO)_$split for the load on [get_full_name $pin]"
-  incr split
+# A round is either full, with every repair below, or a last round that
+# only resizes for setup and repairs hold. Buffers that a full round adds
+# are timed without wires until the next extraction: in run F3 a third full
+# round rebuffered a path that then lost 0.41 ns after routing.
+if {$::env(ECO_KIND) eq "full"} {
+  # A few registers hang on upper tree levels at the end of long wires. Each
+  # such group gets a buffer of its own beside it, ahead of timing repair,
+  # which then sees its added latency. The limit applies at the slow corner,
+  # where slew reads 1.23 times the typical corner's on these pins.
+  set clock_groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend clock_groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  dict for {net pins} $clock_groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clock_slew_$::env(ECO_TO)_$index -net_name clock_slew_$::env(ECO_TO)_$index
+    puts "eco: clock_slew_$::env(ECO_TO)_$index at $location drives [llength $pins] pins of $net"
+    incr index
+  }
+
+  # The repair sizes split nets from their placement, and their routes came out
+  # longer: a hold cell's net read 372 fF extracted where it saw none over the
+  # limit. Slew and load are therefore repaired to within margins of their
+  # limits, and again after hold repair, whose delay cells drive slowly.
+  set design_margins [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
+  repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+
+  # Those nets are split by hand. An overloaded driver gets a strong buffer
+  # beside it for all its loads, and a load with a slow edge gets one beside it.
+  # The buffers are kept from timing repair, which otherwise removed them all.
+  set split 0
+  foreach pin [violating_pins max_capacitance] {
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [pin_location $pin] \
+      -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
+    set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
+    puts "eco: electrical_$::env(ECO_TO)_$split for the load on [get_full_name $pin]"
+    incr split
+  }
+  foreach pin [violating_pins max_slew] {
+    if {[get_property $pin direction] ne "input"} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
+      -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
+    set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
+    puts "eco: electrical_$::env(ECO_TO)_$split for the slew at [get_full_name $pin]"
+    incr split
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 }
-foreach pin [violating_pins max_slew] {
-  if {[get_property $pin direction] ne "input"} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
-    -buffer_name electrical_$::env(ECO_TO)_$split -net_name electrical_$::env(ECO_TO)_$split
-  set_dont_touch [get_cells electrical_$::env(ECO_TO)_$split]
-  puts "eco: electrical_$::env(ECO_TO)_$split for the slew at [get_full_name $pin]"
-  incr split
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 
 unset_dont_use $platform_hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use
-repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+if {$::env(ECO_KIND) eq "full"} {
+  repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+}
 report_corners $::env(ECO_TO)_repaired
 
 # ============================================================================

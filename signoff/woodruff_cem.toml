@@ -6,7 +6,7 @@ include = ["signoff/woodruff_cem.limits.toml", "signoff/woodruff_cem.power.toml"
 design  = "design.json"
 
 [vars]
-stage = "7_2_eco"
+stage = "7_3_eco"
 
 [files]
 synth = "build/flow/results/1_synth.v"
