@@ -368,3 +368,73 @@ The reset simulation of the final netlist fails because five core chains end on
 registers without reset, whose scan outputs stay unknown in functional mode.
 The synthesized netlist, which has no chains, passed in F1. The next scan stitch
 must end each chain on a reset register.
+
+2.9 F3 third-round trials
+-------------------------
+
+Three variants of a third ECO round were tried on the F3 round-two database,
+each judged by sign-off's timing checks:
+
+=======================================  ================  ==============
+third round                              setup, slow       other checks
+=======================================  ================  ==============
+full round, as the first two             -0.545 ns, 5 ends  pass
+full round, setup by sizing only         -0.545 ns, 5 ends  pass
+resizing for setup and hold repair only  pass              pass
+=======================================  ================  ==============
+
+In both full rounds the margin-driven slew and load repair rebuffered the net
+behind the failing path's source register (a buf_2 became a buf_4 driving a new
+buf_2), which the round read as +0.026 ns and routing turned into -0.545 ns. The
+round that only resizes changed four cells and one hold buffer, read +0.035 ns,
+and passed setup, hold, clock and electrical limits, routing and antennas after
+routing. The flow's third round is now of that kind.
+
+2.10 S2, the third ECO round on the S1 checkout
+-----------------------------------------------
+
+Run S2 continued the S1 clone, brought to commit 5c3f0be, with an empty home
+folder: ``make -o 7_2_eco.odb -o 7_1_eco.odb signoff`` at 8 threads. Only the
+third ECO round (8 resized cells, 2 hold buffers, 6 minutes), the GDS, the
+sign-off run (16 minutes) and the own checks ran. The first two rounds' scripts
+are unchanged since 18985f8, so S1's databases stand for them. The verdict was
+``SIGNOFF PASS woodruff_cem: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record``. The lock check has nothing to compare beside a clone;
+in the project's own checkout it passed (``signoff run --only lock``). The
+worst paths:
+
+=====  ======  ===========  ==============================================================
+mode   corner  slack (ns)   worst path
+=====  ======  ===========  ==============================================================
+func   slow    setup +0.054 g_pipeline[0] main_result[25] to u_first_unit.imag_real_sum_q[24]
+func   slow    hold +0.212  circulator RAM capture read_data[15] to vf_late[14]
+func   typ     setup +3.332 same as the slow corner
+func   typ     hold +0.113  same as the slow corner
+func   fast    setup +4.098 g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
+func   fast    hold +0.058  scan_in[6] to g_pipeline[0] main_result[20]
+shift  slow    setup +7.003 host read data crossing, access_read_data[1] to ahb_hrdata[1]
+shift  slow    hold +0.212  as in func
+shift  typ     setup +7.693 as at the slow corner
+shift  typ     hold +0.113  as in func
+shift  fast    setup +8.074 as at the slow corner
+shift  fast    hold +0.058  as in func
+=====  ======  ===========  ==============================================================
+
+Other figures are those of S1 within their last digit: DRC 0 markers, LVS clean,
+IR drop 0.09% (1.07 mV), power 23.3 mW, clock pin slew 69 ps at the typical
+corner, port skew 0.201 ns, insertion delay 2.14 ns, utilization 55.2%, 0 router
+violations. ``runs/signoff.csv`` is S2's record.
+
+The own checks of S2 on the final layout:
+
+=====================  ================================================  ======
+check                  figure                                            result
+=====================  ================================================  ======
+scan shift             8 chains of the final netlist, 0 wrong bits       pass
+four-state reset       RTL: no unknown; final netlist: scan_out[4:0]     fail
+stage margins          +1.295 / +0.942 ns on clk_core (0.870 / 0.435)    pass
+RC correlation         1.83% mean, 9.98% worst, 500 paths                pass
+floorplan and scan     every item                                        pass
+=====================  ================================================  ======
+
+``make signoff`` therefore ended with an error, for the reset simulation alone.
