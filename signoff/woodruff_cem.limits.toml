@@ -82,3 +82,16 @@ max    = 16
 [[goal]]
 figure = "bench_latency_cycles"     # drive port to the last cavity's outputs, one-sample waveguide delay
 max    = 56
+
+# Outline fixed at RTL freeze: 52% utilization, 1.5:1, long side west to east
+
+[[goal]]
+figure = "die_area_um2"             # 1,928.16 x 1,296.54 um die
+min    = 2499000
+max    = 2501000
+
+[[goal]]
+figure = "core_aspect"              # core width over core height
+value  = "core_width_um / core_height_um"
+min    = 1.485
+max    = 1.515
