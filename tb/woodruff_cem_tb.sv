@@ -238,6 +238,34 @@ module woodruff_cem_tb;
   endtask
 
   // ==========================================================================
+  // Core reset and test mode
+  // ==========================================================================
+
+  // The procedures set these levels and this process drives the ports.
+  // Under Verilator a write from class code triggers nothing, so logic that
+  // reads the signal runs only when something else wakes it. The test-mode
+  // reset select then waited for the reset synchroniser's clock, and a
+  // release written from a class reached the core one edge late.
+  logic core_reset_level = 1'b1;
+  logic test_mode_level = 1'b0;
+  event level_change;
+
+  always @(level_change) begin
+    rst_core_n = core_reset_level;
+    test_mode = test_mode_level;
+  end
+
+  task automatic drive_core_reset(logic value);
+    core_reset_level = value;
+    -> level_change;
+  endtask
+
+  task automatic drive_test_mode(logic value);
+    test_mode_level = value;
+    -> level_change;
+  endtask
+
+  // ==========================================================================
   // Drive traffic
   // ==========================================================================
 
@@ -258,8 +286,8 @@ module woodruff_cem_tb;
   longint        next_drive_edge = -1;
   gate_t         core_gate = GATE_RESET;
 
-  // First edge at which a drive is counted after a core reset, or -1
-  longint        counted_from_edge = -1;
+  // Drives registered after this time are counted after a core reset, or -1
+  realtime       counted_after = -1.0;
 
   expected_t      expected [longint];
   cavity_output_t hold_value [2];
@@ -403,6 +431,10 @@ module woodruff_cem_tb;
       return;
     end
 
+    // The pipeline datapath clock gate is not observable here. Every register
+    // behind it is loaded in a pass before it is read, so a gate left open on
+    // an idle pipeline changes only activity, and the bench does not reach
+    // inside the design (block specification, sections 3.6 and 7).
     if (hold_known[pipeline] && (cavity != hold_cavity[pipeline] || !output_equal(seen, hold_value[pipeline]))) begin
       fail($sformatf("emu%0d: outputs changed without valid at edge %0d: held cavity %0d %s, seen cavity %0d %s",
                      pipeline, at_edge, hold_cavity[pipeline], output_text(hold_value[pipeline]),
@@ -417,9 +449,9 @@ module woodruff_cem_tb;
     drive_event_t   event_now;
     offer_t         outcome;
 
-    if (core_gate == GATE_RESET && counted_from_edge >= 0 && at_edge >= counted_from_edge) begin
+    if (core_gate == GATE_RESET && counted_after >= 0.0 && $realtime + core_low > counted_after) begin
       core_gate = GATE_CLOSED;
-      counted_from_edge = -1;
+      counted_after = -1.0;
     end
 
     drive_valid = 1'b0;
@@ -881,6 +913,9 @@ module woodruff_cem_tb;
       host_check(1'b1, 16'(ADDRESS_CAVITY + 4 * g), cavity_word(d, r), 3'd2, "cavity");
     endtask
 
+    // A coefficient write that also reads (write-through) is not observable,
+    // because the host and the pipeline use read data only after a read of
+    // their own (block specification, section 3.6).
     task automatic read_back(int count);
       int p;
       int w;
@@ -1071,7 +1106,7 @@ module woodruff_cem_tb;
 
     task automatic core_reset_assert();
       wait_quiet();
-      rst_core_n = 1'b0;
+      drive_core_reset(1'b0);
       core_reset_time = $realtime;
       core_reset_applied();
     endtask
@@ -1095,12 +1130,16 @@ module woodruff_cem_tb;
           submit_first(first, core_first_id);
       end
       wait_until(release_time);
-      rst_core_n = 1'b1;
+      drive_core_reset(1'b1);
       if (first != FIRST_NONE && first_half_at(release_time) && master_idle())
         submit_first(first, core_first_id);
     endtask
 
-    // After the core leaves reset: ERROR until the fabric sees it running
+    // After the core leaves reset: ERROR until the fabric sees it running.
+    // Whether the first stage of the core's request synchroniser is reset is
+    // not observable. From seeing the core in reset until seeing it running,
+    // which is after the core's first edge out of reset, the fabric raises no
+    // crossing request (block specification, sections 5.3 and 6).
     task automatic core_reset_recover();
       if (core_first_id >= 0) begin
         host_wait(core_first_id);
@@ -1210,7 +1249,7 @@ module woodruff_cem_tb;
 
     task automatic power_up();
       #1.0;
-      rst_core_n = 1'b0;
+      drive_core_reset(1'b0);
       ahb_hresetn = 1'b0;
       fabric_reset_time = $realtime;
       core_reset_time = $realtime;
@@ -2206,39 +2245,25 @@ module woodruff_cem_tb;
     // third edge after rst_core_n rises through the two-stage synchroniser
     // and the first when test_mode bypasses it.
     task automatic reset_under_drive(bit bypass);
-      longint    release_edge;
-      bit        error;
-      bit [31:0] data;
+      longint release_edge;
 
       wait_quiet();
-      test_mode = bypass;
+      drive_test_mode(bypass);
       stream(400, 1, DRIVE_FULL);
       repeat (random_range(20, 40)) @(negedge clk_core);
       core_reset_assert();
+
+      // Set ahead of the release, since the drive of the first counted edge
+      // is offered at the falling edge before it
+      counted_after = core_release_time(RESET_MINIMUM) + (bypass ? 0.0 : 2.0 * core_period);
       core_reset_release(RESET_MINIMUM, FIRST_NONE);
       release_edge = core_edge;
-      counted_from_edge = release_edge + (bypass ? 2 : 3);
       wait_outputs_done();
-
-      // The bypass select is evaluated by this simulator only with the
-      // synchroniser flops, so with test_mode set the release can reach the
-      // core one edge late. The drive of the first edge may be counted or not.
-      if (bypass) begin
-        wait_status(32'h2, 32'h0, "CORE_RESET = 0 in test mode");
-        host_access(1'b0, ADDRESS_DROPS, 32'd0, error, data);
-        if (error)
-          fail("DROPS read refused after the core reset in test mode");
-        else if (data != model.drops && data != model.drops + 1)
-          fail($sformatf("DROPS read %0d after a core reset in test mode, expected %0d or %0d",
-                         data, model.drops + 1, model.drops));
-        else
-          model.drops = data;
-      end
       note($sformatf("rst_core_n rose after edge %0d, %0d drives counted", release_edge, model.drops));
       core_reset_recover();
       check_drops();
       wait_quiet();
-      test_mode = 1'b0;
+      drive_test_mode(1'b0);
     endtask
 
     task automatic test_drop_count();
