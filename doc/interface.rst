@@ -53,6 +53,10 @@ scan_out                  out   8                  scan chain outputs
 ========================  ====  =====  ==========  ==============================================
 
 P is 0 or 1. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+Each ``scan_out`` bit then shows the last register of its chain, which has a
+reset, so it is 0 while the chain's domain is in reset and after it, until the
+first functional clock that changes that register. Its value carries no meaning
+in functional mode and should not be used by the chip.
 
 2.1 Drive and emulated signals
 ------------------------------

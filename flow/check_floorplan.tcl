@@ -428,6 +428,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set problem "ends on the synchroniser stage [plain_name $last]"
   }
   verdict [expr {$problem eq ""}] scan_chain "chain $index on $clock, $length flops $problem"
+  if {$last ne ""} {
+    verdict [has_reset $last] scan_end "chain $index ends on [plain_name $last]"
+  }
   if {$problem eq ""} {
     incr chains
   }

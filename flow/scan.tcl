@@ -133,14 +133,33 @@ proc order_by_location {flops chains} {
   return $result
 }
 
-# A chain must not end on a synchroniser's first stage, whose output would
-# then reach a port through no second stage
-proc move_sync_from_end {chain} {
+# A register without reset has its RESET_B on a tie cell
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each chain ends on a register with reset, so that scan_out is known after
+# reset in functional mode, and never on a synchroniser's first stage, whose
+# output would reach a port through no second stage
+proc is_chain_end {inst} {
+  return [expr {[has_reset $inst] && ![is_first_sync_stage $inst]}]
+}
+
+proc choose_chain_end {chain} {
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![is_first_sync_stage [lindex $chain $i]]} break
+    if {[is_chain_end [lindex $chain $i]]} break
   }
   if {$i < 0} {
-    error "scan: a chain holds only synchroniser first stages"
+    error "scan: a chain holds no register with reset outside a synchroniser"
   }
   set last [expr {[llength $chain] - 1}]
   set keep [lindex $chain $i]
@@ -191,7 +210,7 @@ proc scan_stitch {core_chains fabric_chains} {
   set index 0
   foreach {clock chains} [list clk_core $core_chains clk_fabric $fabric_chains] {
     foreach chain [order_by_location [dict get $domains $clock] $chains] {
-      set chain [move_sync_from_end $chain]
+      set chain [choose_chain_end $chain]
       connect_chain $index $chain
       puts "scan: chain $index on $clock, [llength $chain] flops"
       incr index

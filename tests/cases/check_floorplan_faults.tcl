@@ -40,6 +40,30 @@ for {set i 0} {$i < 10} {incr i} {
 }
 [$flop findITerm SCD] disconnect
 
+# Chain 5 ending on a register whose reset is tied off
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set tie ""
+foreach inst [scan_flops] {
+  if {![has_reset $inst]} {
+    set tie [[$inst findITerm RESET_B] getNet]
+    break
+  }
+}
+set flop [output_driver [[$block findBTerm "scan_out\[5\]"] getNet]]
+while {[[$flop getMaster] findMTerm SCD] eq "NULL"} {
+  set flop [output_driver [[$flop findITerm A] getNet]]
+}
+[$flop findITerm RESET_B] disconnect
+[$flop findITerm RESET_B] connect $tie
+
 # One cell off the ground net
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} {
