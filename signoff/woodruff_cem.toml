@@ -89,3 +89,56 @@ reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
 
 [decks]
 extra_rules = false
+
+# Planted faults
+
+[[fault]]
+name  = "stale_reflected_wave"
+patch = "tests/cases/faults/stale_reflected_wave.patch"
+fails = "bench"
+
+[[fault]]
+name  = "lost_clear"
+patch = "tests/cases/faults/lost_clear.patch"
+fails = "bench"
+
+[[fault]]
+name  = "probe_before_update"
+patch = "tests/cases/faults/probe_before_update.patch"
+fails = "bench"
+
+# A database given by a relative path matches no rule of the Makefile, so make
+# rebuilds nothing in the copy. Each damaged file is written aside and moved
+# over the built one, which replaces a linked file instead of writing through it.
+[[fault]]
+name    = "floorplan_faults"
+build   = "mkdir -p build/flow/check_faults && make --no-print-directory tcl NUM_CORES=4 SCRIPT=tests/cases/check_floorplan_faults.tcl CHECK_DB=build/flow/results/3_1_global_place.odb FAULTY_DB=build/flow/check_faults/faulty.odb && mv build/flow/check_faults/faulty.odb build/flow/results/3_1_global_place.odb"
+command = "make --no-print-directory check-floorplan NUM_CORES=4 CHECK_DB=build/flow/results/3_1_global_place.odb"
+says    = "FAIL  scan_end"
+needs   = ["build/flow/results/3_1_global_place.odb"]
+
+[[fault]]
+name    = "scan_cut_link"
+build   = "python3 tests/cases/scan_faults.py --netlist build/scan_sim/woodruff_cem_scan.v --order build/scan_sim/chain_order.txt --cut build/scan_sim/cut.v --swap build/scan_sim/swap.v && mv build/scan_sim/cut.v build/scan_sim/woodruff_cem_scan.v"
+command = "tests/scan_sim.sh --netlist build/scan_sim/woodruff_cem_scan.v --chains build/scan_sim/chains.txt --out build/scan_sim/planted"
+says    = "scan_shift: FAIL, 1 of 8 chains"
+needs   = ["build/scan_sim/woodruff_cem_scan.v"]
+
+[[fault]]
+name    = "scan_crossed_chains"
+build   = "python3 tests/cases/scan_faults.py --netlist build/scan_sim/woodruff_cem_scan.v --order build/scan_sim/chain_order.txt --cut build/scan_sim/cut.v --swap build/scan_sim/swap.v && mv build/scan_sim/swap.v build/scan_sim/woodruff_cem_scan.v"
+command = "tests/scan_sim.sh --netlist build/scan_sim/woodruff_cem_scan.v --chains build/scan_sim/chains.txt --out build/scan_sim/planted"
+says    = "scan_shift: FAIL, 2 of 8 chains"
+needs   = ["build/scan_sim/woodruff_cem_scan.v"]
+
+[[fault]]
+name    = "xcheck_unreset_valid"
+build   = "tests/cases/xcheck_unreset_valid.sh build/xcheck/faults && cp build/xcheck/faults/rtl/cem_pipeline.sv rtl/cem_pipeline.sv"
+command = "tests/xcheck.sh --design design.json --out build/xcheck/planted"
+says    = "xcheck: emu0_valid ="
+
+[[fault]]
+name    = "datapath_gate_open"
+patch   = "tests/cases/faults/datapath_gate_open.patch"
+command = "make --no-print-directory gate-check"
+says    = "gate_check: pipeline 0 datapath clock runs frozen after reset"
