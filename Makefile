@@ -29,7 +29,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -106,7 +106,7 @@ power-sources: $(RESULTS)/2_2_pdn.odb
 
 global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(SDC_FILES)
 global_place_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
-                        $(MAX_UTILIZATION_REPAIR)
+                        $(MAX_UTILIZATION_REPAIR) $(MACRO_HALO) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
 detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR)
 
@@ -129,7 +129,8 @@ endef
 # ============================================================================
 
 cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR)
+cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR) \
+               $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 
 cts: $(RESULTS)/4_1_cts.odb
 
@@ -140,7 +141,9 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 # Routing
 # ============================================================================
 
-global_route_INPUTS = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+global_route_INPUTS   = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+global_route_SETTINGS = $(SETUP_MARGIN_GRT) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR) \
+                        $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) $(SDC_FILES)
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -254,7 +257,7 @@ check-floorplan-faults: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
 	! CHECK_DB=$(FAULTY_DB) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_faulty.log
-	@for item in macro_orientation macro_pins pin_sides scan_chain supply_nets; do \
+	@for item in macro_orientation macro_pins pin_sides scan_chain scan_end supply_nets; do \
 	  grep -q "^FAIL  $$item " $(LOGS)/check_floorplan_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 
@@ -309,6 +312,7 @@ ci-function:
 	set -o pipefail; signoff run signoff/woodruff_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff 2>&1 \
 	  | tee $(CI_OUT)/signoff.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_OUT)/signoff.log
+	$(MAKE) --no-print-directory gate-check
 
 # ============================================================================
 # Own layout checks
@@ -318,10 +322,13 @@ stage-margins:
 	REPORTS=$(REPORTS) tclsh flow/check_stage_margins.tcl
 
 RC_TABLE  := $(BUILD)/rc_correlation/paths.txt
-ROUTED_DB ?= $(RESULTS)/6_final.odb
+RC_PROBES := $(BUILD)/rc_fit
 
-# Extracted timing picks the 500 worst paths, then the global-route estimate
-# times the same paths on the global-routed database
+# Extracted timing of the routed database picks the 500 worst paths, then the
+# global-route estimate times the same paths on the global-routed database.
+# Both hold the same netlist: against the ECO's database, its resized cells
+# read as RC error (up to 7.8% on one path in run S2).
+rc-correlation: ROUTED_DB = $(RESULTS)/6_final.odb
 rc-correlation:
 	@test -s $(ROUTED_DB) && test -s $(RESULTS)/5_1_grt.odb || { echo "rc-correlation: FAIL missing database"; exit 1; }
 	@mkdir -p $(dir $(RC_TABLE)) $(LOGS)
@@ -329,6 +336,18 @@ rc-correlation:
 	  || { tail -n 20 $(LOGS)/rc_extracted.log; exit 1; }
 	set -o pipefail; PHASE=estimated RC_TABLE=$(RC_TABLE) $(OPENROAD) flow/rc_correlation.tcl 2>&1 \
 	  | tee $(LOGS)/rc_estimated.log | grep '^rc_correlation'
+
+# Per-layer and via RC fitted on the nets of the last build, for the platform
+rc-fit: rc-correlation
+	GRT_DB=$(RESULTS)/5_1_grt.odb PROBE_DIR=$(RC_PROBES) $(OPENROAD) flow/platform/rc_probe.tcl > $(LOGS)/rc_probe.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/rc_probe.log; exit 1; }
+	python3 flow/platform/fit_rc.py --probes $(RC_PROBES) --extracted $(RC_TABLE).spef --liberty $(SLOW_LIB_FILES)
+
+# Flow and sign-off slack by stage and ECO round, for the run record
+RUN ?= this run
+
+run-table:
+	python3 flow/run_table.py --reports $(REPORTS) --signoff $(SIGNOFF_OUT) --run "$(RUN)"
 
 # ============================================================================
 # Scan shift simulation
@@ -381,20 +400,37 @@ xcheck-faults:
 # Sign-off
 # ============================================================================
 
-# Rebuilds the layout to GDS through the ECO, runs the sign-off command with
-# its figures recorded, then every own check on the final layout. Each part runs, and the
-# target fails if any of them failed.
+# Rebuilds the layout to GDS through the ECO, runs every own check on the final
+# layout, then the sign-off command, whose planted faults use what the own
+# checks built. Each part runs, and the target fails if any of them failed.
+# The run is compared with runs/signoff.csv, and RECORD=1 writes that file
+# from this run in its place.
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
-OWN_CHECKS  := scan-sim xcheck stage-margins rc-correlation check-floorplan
+OWN_CHECKS  := scan-sim xcheck gate-check stage-margins rc-correlation check-floorplan
+RECORD      ?= 0
+SIGNOFF_ARGS = $(if $(filter 1,$(RECORD)),--record)
 
 .PHONY: signoff
 signoff: $(RESULTS)/7_3_eco.gds
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/woodruff_cem.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
-	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_3_eco.odb XCHECK_NETLIST=$(RESULTS)/7_3_eco.v \
-	    CHECK_DB=$(RESULTS)/3_1_global_place.odb ROUTED_DB=$(RESULTS)/7_3_eco.odb || { status=1; echo "signoff: $$check failed"; }; \
+	    CHECK_DB=$(RESULTS)/3_1_global_place.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
+	signoff run signoff/woodruff_cem.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	exit $$status
+
+# ============================================================================
+# Datapath clock gating
+# ============================================================================
+
+.PHONY: gate-check
+
+GATE_CHECK := $(PROJECT_ROOT)/build/gate_check
+
+# Counts the edges of each pipeline's gated datapath clock on the RTL, while
+# frozen, idle and in one pass
+gate-check:
+	tests/clock_gate_check.sh --design design.json --out $(GATE_CHECK)

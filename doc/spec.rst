@@ -426,7 +426,11 @@ from the port.
 Every register is on one of 8 scan chains, 7 in the core domain and 1 in the
 fabric domain. No chain mixes domains, and none ends on a synchroniser's first
 stage. Scan flops are swapped in at the floorplan and stitched by location after
-global placement. In shift mode both clocks run at 40 ns (25 MHz), with
+global placement. Each chain ends on a register with reset, chosen when the
+chains are stitched, so every ``scan_out`` is 0 after reset in functional mode
+and follows that register afterwards. Gating ``scan_out`` with ``scan_en`` would
+give the same after reset, but it adds a cell to every shift path into a port,
+while the choice of end register adds nothing. In shift mode both clocks run at 40 ns (25 MHz), with
 ``scan_en`` = 1 and ``test_mode`` = 1.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with ``scan_en`` on the
@@ -562,8 +566,24 @@ clk_core       0.870 ns         0.435 ns
 clk_fabric     2.000 ns         1.000 ns
 =============  ===============  ===============
 
-Hold is repaired at the fast corner with 50 ps of uncertainty. No multicycle path
-is used.
+The flow estimates wires with a resistance and capacitance per layer and a
+resistance per via that were fitted by least squares on 57,393 nets of the
+routed layout of run S2, every net whose pins were the same at global routing.
+Extracted capacitance (the kit's extraction rules, nominal corner) was fitted
+against the global-route estimate's length per layer, each net weighted by its
+driver's strength squared so that the fit follows stage delay, and extracted
+resistance against that length and the estimate's via count (R² of 0.955 and
+0.962). The values describe the kit's wires, not this block, and the fit is
+repeated by ``make rc-fit``. Every repair step of the flow times the slow
+corner with each wire capacitance raised by 12% and the fast corner with it
+lowered by 12%, as the kit's maximum and minimum extraction read at sign-off. Slew and load are repaired to 60% and
+30% inside their Liberty limits, which keeps weak cells off long wires, where
+delay grows fastest with the wire. After global routing, setup is repaired
+again to 150 ps on ``clk_core`` and 500 ps on ``clk_fabric``, because the routed
+estimate reads within 2% of extraction.
+
+Hold is repaired at the fast corner with 50 ps of uncertainty and a margin of
+80 ps. No multicycle path is used.
 
 The last violations are repaired on the routed layout in three ECO rounds. Each
 round times the layout with the parasitics that sign-off extracts from it, at the

@@ -71,9 +71,12 @@ export SCAN_CHAINS_FABRIC = 1
 # ============================================================================
 
 export PLACE_DENSITY          = 0.60
+export REPAIR_SLEW_MARGIN     = 60
+export REPAIR_CAP_MARGIN      = 30
 export SETUP_MARGIN_PLACE     = clk_core 0.870 clk_fabric 2.0
 export SETUP_MARGIN_CTS       = clk_core 0.435 clk_fabric 1.0
-export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_MARGIN_GRT       = clk_core 0.150 clk_fabric 0.5
+export HOLD_SLACK_MARGIN      = 0.08
 export MAX_UTILIZATION_REPAIR = 80
 
 # ============================================================================

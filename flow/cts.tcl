@@ -177,7 +177,8 @@ report_corners 4_1_cts_before_repair
 # Repair
 # ============================================================================
 
-repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 
 set margins $::env(SETUP_MARGIN_CTS)
 repair_setup_with_margins $margins -max_utilization $::env(MAX_UTILIZATION_REPAIR) -repair_tns 100
@@ -186,6 +187,7 @@ repair_setup_with_margins $margins -max_utilization $::env(MAX_UTILIZATION_REPAI
 # buffers do not spend them. Delay cells and the weakest buffer serve hold
 # repair alone.
 unset_dont_use $platform_hold_buffers
+repair_scan_hold 4_1_cts $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1 4
 repair_setup_with_margins $margins -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use

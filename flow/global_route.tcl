@@ -23,23 +23,29 @@ estimate_parasitics -global_routing
 report_corners 5_1_grt_before_repair
 
 # ============================================================================
-# Hold repair
+# Repair
 # ============================================================================
 
-# The routed wires show hold misses that placement estimates hid, mostly at
-# SRAM inputs, whose hold time reaches 1 ns at the slow corner, and slew and
-# load limits broken on long nets. Setup is left alone, because it reads
-# pessimistic until the wires are extracted.
+# The routed wires show slew and load limits broken on long nets, setup paths
+# that placement estimates read short, and hold misses that they hid, mostly at
+# SRAM inputs, whose hold time reaches 1 ns at the slow corner. With the fitted
+# wire RC and the corners' spread, this estimate reads within 2% of extraction,
+# so setup is repaired here to a margin of its own.
 global_route -start_incremental
-repair_design -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+repair_setup_with_margins $::env(SETUP_MARGIN_GRT) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 unset_dont_use $platform_hold_buffers
+repair_scan_hold 5_1_grt $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1 4
 
 # Extracted, the SRAMs were clocked up to 0.45 ns later against their launching
 # registers than these estimates show. Their clock pins get 0.6 ns of hold
 # uncertainty for this repair alone, which their inputs' setup slack allows.
+# Hold is repaired with the setup margins in place, as after the tree.
 set sram_clocks [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
 set_clock_uncertainty -hold 0.65 $sram_clocks
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+repair_setup_with_margins $::env(SETUP_MARGIN_GRT) -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 unset_clock_uncertainty -hold $sram_clocks
 set_dont_use $platform_dont_use
 set_placement_padding -global -left 1 -right 1
@@ -47,7 +53,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-set margins $::env(SETUP_MARGIN_CTS)
+set margins $::env(SETUP_MARGIN_GRT)
 report_stage 5_1_grt $margins
 report_corners 5_1_grt
 

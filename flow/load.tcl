@@ -40,16 +40,42 @@ proc load_design {source} {
     read_db $source
   }
   source $platform_rc
+  spread_rc
   set_dont_use $platform_dont_use
   read_constraints
 }
 
+# Sign-off times the slow corner with the kit's maximum extraction and the
+# fast one with its minimum, which scale every capacitance. The estimates are
+# scaled alike, so that repair aims at the same slack.
+proc spread_rc {} {
+  global platform_rc platform_rc_spread
+  set in [open $platform_rc]
+  set lines [split [read $in] "\n"]
+  close $in
+  foreach {corner scale} $platform_rc_spread {
+    foreach line $lines {
+      if {[llength $line] == 0} continue
+      set index [lsearch -exact $line -capacitance]
+      if {$index >= 0} {
+        lset line [expr {$index + 1}] [expr {[lindex $line [expr {$index + 1}]] * $scale}]
+      }
+      {*}$line -corner $corner
+    }
+  }
+}
+
 # The flow times the functional mode with scan_en and test_mode free, so the
 # shift paths get repaired too. Sign-off holds them by case analysis per mode.
+# Their own setup is left out here: they are constant in functional mode and
+# switch only in shift mode, where sign-off times them at the 40 ns period.
+# Timed at the functional period, the scan enable tree read as the worst
+# setup path after global routing.
 proc read_constraints {} {
   read_sdc $::env(PROJECT_ROOT)/constraints/woodruff_cem_func.sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # ============================================================================

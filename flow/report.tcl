@@ -85,3 +85,38 @@ proc repair_setup_with_margins {margins args} {
     set_clock_uncertainty -setup $base [get_clocks $clock]
   }
 }
+
+# ============================================================================
+# Hold on scan paths
+# ============================================================================
+
+# A register's output feeds its logic and the next scan input on one net, and
+# hold repair put its delay cells at the driver, on the functional path too:
+# four of them, 2.6 ns, stood on a setup path after global routing. Scan inputs
+# short of hold get a delay cell at the pin instead, one more a round.
+proc repair_scan_hold {stage margin cell rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach pin [get_pins -quiet */SCD] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $margin} {
+        lappend pins $pin
+      }
+    }
+    puts "repair_scan_hold: round $round, [llength $pins] scan inputs under $margin ns"
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set name scan_hold_${stage}_$index
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr index
+    }
+  }
+  return $index
+}
