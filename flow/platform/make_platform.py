@@ -61,23 +61,31 @@ ROUTE_ADJUSTMENT = [("Metal2", 0.65), ("Metal3", 0.5), ("Metal4", 0.15),
 # Wire RC (kohm/um, pF/um, kohm per via cut)
 # ----------------------------------------------------------------------------
 
-# Least-squares fit of each net's extracted R and C (rcx_patterns.rules on the
-# routed design) against the global-route estimate's own length per layer and
-# via count per cut for the same nets. Metal2 also carries the estimate's pin
-# connections, so its capacitance is below the extracted value per micron.
-# Neither model puts wire on Metal1, which takes Metal2's values.
+# Fitted by fit_rc.py on every net whose pins are the same in the global-routed
+# and the routed database: extracted C (rcx_patterns.rules) against the
+# estimate's own length per layer, and extracted R against that length and the
+# estimate's cut count, both read from rc_probe.tcl. Each net's C error is
+# weighted by its driver's strength squared, so the fit minimizes stage delay
+# error rather than wire capacitance error. The estimate joins pins to the
+# global-route grid on Metal2, so Metal2's capacitance lies below the
+# extracted value per micron. Neither model puts wire on Metal1, which takes
+# Metal2's values.
 LAYER_RC = [
-    ("Metal1", 5.857E-04, 9.997E-05),
-    ("Metal2", 5.857E-04, 9.997E-05),
-    ("Metal3", 5.568E-04, 1.560E-04),
-    ("Metal4", 4.358E-04, 1.405E-04),
-    ("Metal5", 4.523E-04, 1.616E-04),
+    ("Metal1", 5.583E-04, 9.567E-05),
+    ("Metal2", 5.583E-04, 9.567E-05),
+    ("Metal3", 5.439E-04, 1.564E-04),
+    ("Metal4", 4.456E-04, 1.393E-04),
+    ("Metal5", 4.564E-04, 1.574E-04),
 ]
-VIA_RC = [("Via1", 1.449E-02), ("Via2", 1.283E-02), ("Via3", 1.803E-02),
-          ("Via4", 2.001E-02)]
+VIA_RC = [("Via1", 1.464E-02), ("Via2", 1.284E-02), ("Via3", 1.770E-02),
+          ("Via4", 1.896E-02)]
 
 # Layer values weighted by each net class's estimated length per layer
-WIRE_RC = [("signal", 5.405E-04, 1.320E-04), ("clock", 5.335E-04, 1.342E-04)]
+WIRE_RC = [("signal", 5.249E-04, 1.305E-04), ("clock", 5.329E-04, 1.300E-04)]
+
+# Sign-off's maximum and minimum extraction corners scale every capacitance,
+# and the flow's estimates at the slow and fast corners follow them
+RC_SPREAD = [("slow", 1.12), ("fast", 0.88)]
 
 # Standard-cell grid
 RAIL_WIDTH = 0.44
@@ -208,6 +216,7 @@ set platform_grid_layers   {{{" ".join(GRID_LAYERS)}}}
 set platform_tracks        {out}/make_tracks.tcl
 set platform_fastroute     {out}/fastroute.tcl
 set platform_rc            {out}/setRC.tcl
+set platform_rc_spread     {{{" ".join(f"{corner} {scale}" for corner, scale in RC_SPREAD)}}}
 set platform_pdn           {out}/pdn.tcl
 """)
     print(f"make_platform: {out}")
