@@ -434,3 +434,5 @@ GATE_CHECK := $(PROJECT_ROOT)/build/gate_check
 # frozen, idle and in one pass
 gate-check:
 	tests/clock_gate_check.sh --design design.json --out $(GATE_CHECK)
+
+include flow/handoff.mk

@@ -438,3 +438,62 @@ floorplan and scan     every item                                        pass
 =====================  ================================================  ======
 
 ``make signoff`` therefore ended with an error, for the reset simulation alone.
+
+2.11 T1 to T3, trials of the repair changes
+-------------------------------------------
+
+The S2 database missed by 0.754 ns under sign-off's extraction before the ECO,
+and the ECO's three rounds bought it back. Three trials from synthesis, in
+scratch copies of the working tree ahead of commit 065ac63, took the recorded
+causes one at a time. T1 ran at 8 threads to the routed database, T2 and T3 at
+4 threads to global routing.
+
+T1 timed the slow corner with every wire capacitance 12% above nominal and the
+fast corner 12% below, as sign-off's maximum and minimum extraction do,
+repaired slew and load to 60% and 30% inside their limits, and placed each SRAM
+capture register beside its pin. At detailed placement, 288 capture registers
+had moved and ``clk_core`` read +1.023 ns (S2's +1.295 ns without the 12%).
+Sign-off's extraction of its routed database read -0.011 ns before the ECO.
+Global routing had read -0.077 ns, but its setup repair had spent itself on the
+scan enable:
+
+.. code-block:: text
+
+   0* | ... |   -0.231 |  -10.1 |  -20.1 |  208 | g_pipeline\[1\].u_pipeline.g_state\[2\].value\[27\]$_DFF_PN0_/SCE
+ final| ... |   -0.008 |   -9.9 |   -0.0 |    7 | g_pipeline\[0\].u_pipeline.u_coefficient_ram.read_data\[63\]$_DFF_P_/SCE
+
+``scan_en`` and ``test_mode`` are constant in functional mode and switch only in
+shift mode, where sign-off times them at 40 ns (+7.0 ns in S2), so T2 left their
+setup out of the flow's repair. Placement then read +1.245 ns and the tree
++0.901 ns. Global routing read -0.028 ns, and its worst path carried four delay
+cells that hold repair had put on a register's output ahead of the fork to the
+next scan input:
+
+.. code-block:: text
+
+   g_pipeline[1].u_pipeline.main_result[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   0.373    2.877
+   hold15015/X (sg13g2_dlygate4sd3_1)                                     0.642    3.519
+   hold13888/X (sg13g2_dlygate4sd3_1)                                     0.642    4.161
+   place12092/X (sg13g2_buf_8)                                            0.203    4.364
+   hold15016/X (sg13g2_dlygate4sd3_1)                                     0.671    5.034
+   hold13889/X (sg13g2_dlygate4sd3_1)                                     0.654    5.689
+
+T3 put a delay cell at each scan input short of hold before the general hold
+repair (268 and then 17 after the tree, 31 after global routing), and repaired
+hold after global routing with the setup margins in place, as after the tree.
+Global routing then read +0.134 ns against the new 0.150 ns margin, with hold at
++0.080 ns at the fast corner.
+
+=====  ==================  ==============  ===============  ================
+trial  after placement     after the tree  global route     routed, sign-off
+=====  ==================  ==============  ===============  ================
+S2     +1.295 ns           +0.942 ns       +0.012 ns        -0.754 ns
+T1     +1.023 ns           +0.751 ns       -0.077 ns        -0.011 ns
+T2     +1.245 ns           +0.901 ns       -0.028 ns        not routed
+T3     as T2               +0.901 ns       +0.134 ns        not routed
+=====  ==================  ==============  ===============  ================
+
+The slack after placement and the tree reads lower than in S2 because the slow
+corner now carries the 12% that sign-off adds. T1's route was not taken through
+the ECO. The per-layer RC refit (commit 890484d) came after the trials and was
+first used in run C1.
