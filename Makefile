@@ -173,10 +173,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/final.md5
 # warning only.
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
-$(GDS_LYT): $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/settings.tcl
+# The platform's layer file is written with its settings. Named as a
+# prerequisite of its own, it is missed by make's folder cache when the
+# platform is made in the same call.
+$(GDS_LYT): $(PLATFORM_DIR)/settings.tcl
 	@mkdir -p $(@D)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $(PLATFORM_DIR)/sg13g2.lyt > $@
 
 # The SRAM views hold bit-cell kit cells with no layout, which the kit's
 # own flow settings allow to stay empty
@@ -402,7 +405,8 @@ xcheck-faults:
 
 # Rebuilds the layout to GDS through the ECO, runs every own check on the final
 # layout, then the sign-off command, whose planted faults use what the own
-# checks built. Each part runs, and the target fails if any of them failed.
+# checks built, and builds the hand-off views. Each part runs, and the target
+# fails if any of them failed.
 # The run is compared with runs/signoff.csv, and RECORD=1 writes that file
 # from this run in its place.
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
@@ -420,6 +424,7 @@ signoff: $(RESULTS)/7_3_eco.gds
 	done; \
 	signoff run signoff/woodruff_cem.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 
 # ============================================================================

@@ -154,10 +154,11 @@ alone, to a reviewer who had no part in them. The table lists the findings.
        about 1.4 mm from the waveguide pins to the first multiply stage, with
        no register on the way.
      - medium
-     - None so far. Placement meets the 0.870 ns margin with 0.926 ns of
-       slack on ``clk_core``. An earlier tap read and a register near the
-       multipliers remain the fix if routed timing misses.
-     - placed timing (run P2); routed timing at sign-off
+     - No RTL change. Routed runs needed ECO buffers at SRAM outputs whose
+       capture registers stood up to 400 um from the pins (runs F2 to S2).
+       The flow now places every SRAM capture register beside its pin after
+       global placement, so the register drives the distance (run C1).
+     - placed timing (run P2); routed timing at sign-off (run C1)
    * - C2
      - The die is 1.49:1, not 1.5:1, the die area was misprinted, and the
        utilization had no tolerance.
