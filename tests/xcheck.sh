@@ -33,9 +33,8 @@ for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+source "$here/icarus.sh"
 
 # ============================================================================
 # Sources
@@ -45,38 +44,15 @@ if [ -n "$netlist" ]; then
   [ -s "$netlist" ] || fail "no netlist $netlist"
   sources=("$netlist")
 else
-  [ -s "$design" ] || fail "no $design"
-  root=${root:-$(dirname "$design")}
-  mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design" \
-    | sed "s|^|$root/|")
-  [ ${#sources[@]} -gt 0 ] || fail "no files in $design"
+  rtl_sources "$design" "${root:-$(dirname "$design")}"
 fi
-for file in "${sources[@]}"; do
-  [ -s "$file" ] || fail "no source $file"
-done
-
-# The SRAM models instantiate a shared behavioural core
-models=()
-for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
-             RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
-  models+=("$srams/$macro.v")
-done
-models+=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
-for file in "${models[@]}"; do
-  [ -s "$file" ] || fail "no model $file"
-done
+kit_models
 
 # ============================================================================
 # Build and run
 # ============================================================================
 
-# The cell models' conditional paths draw one 'sorry' each, which is dropped
-rm -f "$out/xcheck.vvp"
-iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
-  "$here/xcheck_tb.sv" "${sources[@]}" "${models[@]}" 2>&1 \
-  | grep -v 'ifnone with an edge-sensitive path' > "$out/build.log" || true
-[ -s "$out/xcheck.vvp" ] || { grep -v sorry "$out/build.log" | tail -n 20; fail "build, see $out/build.log"; }
-
-vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1 || true
+icarus_build xcheck_tb
+vvp -n "$out/xcheck_tb.vvp" > "$out/run.log" 2>&1 || true
 grep '^xcheck' "$out/run.log" || true
 grep -q '^xcheck: PASS' "$out/run.log" || fail "see $out/run.log"
