@@ -34,9 +34,19 @@ F3      6f28709  clock tree          +0.942 ns  0        +0.030  n/a       n/a  
 F3      6f28709  global route        +0.012 ns  0        +0.030  0         n/a    773,034     55.1%
 F3      18985f8  two ECO rounds      -0.134 ns  -0.134   +0.059  0         0      n/a         n/a
 S1      18985f8  two ECO rounds      -0.131 ns  -0.131   +0.058  0         0      776,821     55.2%
+S2      5c3f0be  three ECO rounds    +0.054 ns  0        +0.058  0         0      776,908     55.2%
+T1      trial    routed, sign-off    -0.011 ns  -0.011   +0.058  0         n/a    n/a         n/a
+C1      890484d  detailed placement  +1.037 ns  0        n/a     n/a       n/a    694,893     51.9%
+C1      890484d  clock tree          +0.695 ns  0        +0.080  n/a       n/a    771,670     55.0%
+C1      890484d  global route        +0.209 ns  0        +0.080  0         n/a    784,773     55.6%
+C1      890484d  routed, sign-off    +0.106 ns  0        +0.021  0         n/a    n/a         n/a
+C1      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
+C2      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 
-Rows E1, F3 after the ECO and S1 are sign-off's figures. S1 is the clean-checkout
+Rows E1, F3 after the ECO, S1, S2, T1 after routing and C1 and C2 after routing
+are sign-off's figures. C1's last row is its clone continued at commit df5af75
+after make stopped it (record 2.12). S1 is the clean-checkout
 ``make signoff``, whose DRC column is KLayout's deck. P3 is the clean-checkout CI
 run at 4 threads, F1 the full pass at 8 threads on
 the RTL with the changed acceptance rule (commit 144d926). Hold is the worst of
@@ -497,3 +507,116 @@ The slack after placement and the tree reads lower than in S2 because the slow
 corner now carries the 12% that sign-off adds. T1's route was not taken through
 the ECO. The per-layer RC refit (commit 890484d) came after the trials and was
 first used in run C1.
+
+2.12 C1, closure run at commit 890484d
+--------------------------------------
+
+C1 ran ``make signoff RECORD=1`` on a fresh clone of commit 890484d with an empty
+HOME at 8 threads, with every change of record 2.11 and the refitted wire RC.
+Synthesis, placement, the tree, routing and three ECO rounds ended in 75
+minutes, and then make stopped before the GDS:
+
+.. code-block:: text
+
+   make: *** No rule to make target '.../build/flow/platform/ihp-sg13g2/sg13g2.lyt',
+   needed by '.../build/flow/gds/woodruff_cem.lyt'.  Stop.
+
+The file existed by then. Make had read the platform folder before the platform
+was generated in the same call, and its folder cache did not see the file. In
+runs S1 and S2 the platform already stood from an earlier call. The layer file
+rule now depends on the platform's settings alone (commit df5af75), and run C2
+was started on a fresh clone of that commit. C1's clone was brought to df5af75
+and continued from its ECO database at 4 threads, to give the figures early: the
+GDS, every own check and a sign-off run without ``--record``. Every check passed
+but record, which compared with run S2's figures (wire length 2.2% above S2's,
+and ``core_aspect``, which S2's record lacks).
+
+The stage and ECO tables (``make run-table``), clk_core and clk_fabric setup WNS
+at the slow corner in ns:
+
+.. code-block:: text
+
+   stage              timed with                   clk_core  clk_fabric
+   placement          placement estimate           1.037     7.311
+   clock tree         placement estimate           0.695     6.316
+   global route       global-route estimate        0.209     5.878
+   detailed route     flow extraction, nominal RC  0.454     6.238
+   after route        sign-off extraction          0.106     6.098
+   after ECO round 1  sign-off extraction          0.106     6.098
+   after ECO round 2  sign-off extraction          0.106     6.098
+   after ECO round 3  sign-off                     0.106     6.098
+
+Placement, the tree and global routing are the flow's estimates only, because
+sign-off judges a routed database. The flow's own extraction after detailed
+routing uses nominal RC and reads above sign-off's maximum RC, as expected. The
+setup before and after each ECO round under sign-off's extraction, with hold at
+the fast corner:
+
+=======================  ==========  ==========  ===================
+clk_core, slow corner    setup WNS   setup TNS   hold WNS, fast
+=======================  ==========  ==========  ===================
+S2 before round 1        -0.754 ns   -9.254 ns   +0.004 ns
+C1 before round 1        +0.106 ns   0           +0.021 ns
+C1 after round 1         +0.106 ns   0           +0.023 ns
+C1 after round 2         +0.106 ns   0           +0.064 ns
+C1 after round 3         +0.106 ns   0           +0.064 ns
+=======================  ==========  ==========  ===================
+
+The ECO added one clock-pin slew buffer and hold cells. Its first round repaired
+hold to 60 ps as it estimated, which read +0.023 ns extracted, since its new
+nets are timed without wires; the second round finished it. Setup was not
+touched.
+
+Own checks on the final layout:
+
+=====================  ====================================================  ======
+check                  figure                                                result
+=====================  ====================================================  ======
+scan shift             8 chains of the final netlist, 0 wrong bits           pass
+four-state reset       RTL and final netlist, 0 unknown                      pass
+datapath clock gate    0 edges frozen and idle, 27 in one pass               pass
+stage margins          +1.037 / +0.695 ns on clk_core (0.870 / 0.435)        pass
+RC correlation         1.52% mean, 5.61% worst, 500 paths                    pass
+floorplan and scan     every item, every chain ending on a reset register    pass
+=====================  ====================================================  ======
+
+The worst RC error stays on the multiplier paths from ``main_result[27]`` to
+``u_first_unit``, whose last net is a long, isolated Metal5 wire.
+
+2.13 C2, release run at commit df5af75
+--------------------------------------
+
+C2 ran ``make signoff RECORD=1`` on a fresh clone of commit df5af75 with an empty
+HOME at 8 threads, from 08:46: synthesis to GDS, three ECO rounds, every own
+check, the full sign-off run and the hand-off views, in 110 minutes. Its reports
+and its final database are those of C1: every placement, tree, ECO and sign-off
+report is byte-identical, the final DEF has the same MD5, and every sign-off
+figure is equal but the RTL simulation time. The tables of record 2.12 are
+therefore C2's. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS woodruff_cem: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Lock has no copy beside a clone, nothing is frozen or rebuilt, the block holds no
+hardened block, and record wrote ``runs/signoff.csv``, committed from this run.
+Faults caught 8 of 8 planted entries, and mutants read 93.3% and 95%. Every own
+check passed as in C1, and ``make handoff`` built the 20 views with every check
+of ``check_views.py`` passed. ``make signoff`` exited 0.
+
+======================  ==========================================  ======
+mode and corner         setup / hold WNS (ns)                       result
+======================  ==========================================  ======
+func slow               +0.106 / +0.246                             pass
+func typical            +3.423 / +0.147                             pass
+func fast               +4.057 / +0.064                             pass
+shift slow              +6.935 / +0.246                             pass
+shift typical           +7.654 / +0.147                             pass
+shift fast              +8.042 / +0.064                             pass
+======================  ==========================================  ======
+
+DRC 0 markers (main, front-end, back-end and well rules), LVS 12 of 12, IR drop
+0.119% (1.43 mV), power 23.6 mW on the workload, clock pin slew 135 ps at the
+typical corner, port skew 0.179 ns, insertion delay 2.21 ns, utilization 55.6%,
+0 router violations, 0 antenna violations, RC correlation 1.52% and 5.61%. The
+IHP extra rule sets and the density rules were not run.

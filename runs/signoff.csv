@@ -1,16 +1,17 @@
 name,figure,value
 woodruff_cem,bench_latency_cycles,44
 woodruff_cem,bench_sample_cycles,16
-woodruff_cem,cell_area_um2,776908
+woodruff_cem,cell_area_um2,785546
 woodruff_cem,core_area_um2,2.43052e+06
+woodruff_cem,core_aspect,1.49781
 woodruff_cem,die_area_um2,2.49994e+06
 woodruff_cem,excepted_endpoints,338
 woodruff_cem,exceptions,16
-woodruff_cem,hold_slack_ns,0.058121
+woodruff_cem,hold_slack_ns,0.064433
 woodruff_cem,max_delays_ns,13.0425
 woodruff_cem,period_ns,8.695
-woodruff_cem,power_mw,23.2735
-woodruff_cem,setup_slack_ns,0.054059
+woodruff_cem,power_mw,23.6134
+woodruff_cem,setup_slack_ns,0.106304
 woodruff_cem,synth_cells,95023
 woodruff_cem,timed_endpoints,16733
-woodruff_cem,wire_length_um,2.75493e+06
+woodruff_cem,wire_length_um,2.81531e+06

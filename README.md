@@ -12,54 +12,73 @@ cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
 flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
 
-![Routed layout, run S2](runs/woodruff_cem_routed.png)
+![Routed layout, run C2](runs/woodruff_cem_routed.png)
 
-The picture shows run S2 after the ECO: the waveguide and circulator SRAMs on
-the north and south edges, the coefficient SRAMs back to back on the centre
-line, the klystron table on the west, and the TopMetal1 supply straps.
+The picture shows the release layout of run C2 after the ECO: the waveguide and
+circulator SRAMs on the north and south edges, the coefficient SRAMs back to back
+on the centre line, the klystron table on the west, and the TopMetal1 supply
+straps.
+
+## Release 1.0
+
+Release 1.0 is built from commit df5af75 by run C2, one `make signoff RECORD=1`
+on a fresh clone with an empty HOME at 8 threads: synthesis to GDS, three ECO
+rounds, every own check, the full sign-off run and the hand-off views. Sign-off
+ended **SIGNOFF PASS**, with lock, frozen, rebuilt, levels and record not
+applicable there (no lock copy stands beside a clone, nothing is frozen or
+rebuilt, the block holds no hardened block, and `RECORD=1` wrote
+`runs/signoff.csv` from this run). In the project's checkout `signoff run --only
+lock,goals` passes with the bench and placement checks that measure the goals'
+figures. `signoff run --release` on the same build is recorded in `runs/runs.rst`.
+Every own check passed, and `signoff/pending` is empty. The block is signed off
+at this release.
 
 ## Targets and results
 
-Run S2, `make signoff` on a clean checkout (run S1) continued through a third
-ECO round, ended **SIGNOFF PASS** with 28 checks passed and lock, frozen,
-rebuilt, levels, faults and record not applicable there. One of the project's
-own checks fails: the four-state reset simulation of the final netlist finds
-`scan_out` unknown. That miss is in `signoff/pending`. Each figure below names
-its run. Runs are described in `runs/runs.rst`.
+Each figure below is from run C2 unless another run is named. Runs are
+described in `runs/runs.rst`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, clk_core, slow corner with 5% OCV, extracted | 0 ns | +0.054 ns | S2 |
-| setup, typical and fast corners, both modes | 0 ns | +3.332 ns and +4.098 ns (func), +7.003 ns worst in shift | S2 |
-| hold, every mode and corner | 0 ns | +0.058 ns (fast), +0.113 ns (typical), +0.212 ns (slow) | S2 |
-| setup margin after placement, clk_core and clk_fabric | 0.870 ns and 2.0 ns | +1.295 ns and +7.377 ns | S1 (equal to F3) |
-| setup margin after the clock tree | 0.435 ns and 1.0 ns | +0.942 ns and +7.112 ns | S1 |
-| clock pin slew at the typical corner | 150 ps | 69 ps | S2 |
-| port-register skew, clk_core | 0.5 ns | 0.201 ns, insertion delay 2.14 ns at the slow corner | S2 |
-| slew, load and fanout limits, port buffers | Liberty and SDC | pass | S2 |
-| station sample period (`bench_sample_cycles`) | 16 cycles | 16 | S2 bench |
-| drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 | S2 bench |
-| utilization | 52% after global placement | 51.8% after global placement, 55.2% routed with repair cells | S1 and S2 |
-| outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um, die 1,928.16 x 1,296.54 um (2,499,937 um2) | S2 |
-| cells | 66,000 x 1.5 at synthesis | 95,023 with synthesis buffers, 46,668 logic cells | S2 |
-| RTL line and branch coverage | 90% | 100% and 100% | S2 |
-| mutants caught | 85% and 70% | 93.3% and 95% | S2 |
-| routing and antennas | no violation | 0 and 0 | S2 |
-| DRC (main, front-end, back-end and well rules) and LVS | no marker | 0 markers, LVS clean | S2 |
-| static IR drop, fed at assumed TopMetal2 crossings | 3% per rail | 0.09% (1.07 mV) | S2 |
-| power on the workload, typical corner | none set | 23.3 mW | S2 |
-| RC correlation, 500 worst routed paths | 3% mean, 10% worst | 1.83% and 9.98% | S2 |
-| scan shift through all 8 chains of the final netlist | no wrong bit | 0 wrong | S2 |
-| four-state reset simulation: no control output unknown | none | RTL pass; final netlist: `scan_out[4:0]` unknown | S2 |
+| target | limit | measured |
+|---|---|---|
+| setup, clk_core, slow corner with 5% OCV, extracted | 0 ns | +0.106 ns |
+| setup, typical and fast corners, both modes | 0 ns | +3.423 ns and +4.057 ns (func), +6.935 ns worst in shift |
+| hold, every mode and corner | 0 ns | +0.064 ns (fast), +0.147 ns (typical), +0.246 ns (slow) |
+| setup margin after placement, clk_core and clk_fabric | 0.870 ns and 2.0 ns | +1.037 ns and +7.311 ns |
+| setup margin after the clock tree | 0.435 ns and 1.0 ns | +0.695 ns and +6.316 ns |
+| setup under sign-off's extraction before the ECO | none set | +0.106 ns (run S2: -0.754 ns) |
+| clock pin slew at the typical corner | 150 ps | 135 ps |
+| port-register skew, clk_core | 0.5 ns | 0.179 ns, insertion delay 2.21 ns at the slow corner |
+| slew, load and fanout limits, port buffers | Liberty and SDC | pass |
+| station sample period (`bench_sample_cycles`) | 16 cycles | 16 |
+| drive to last cavity output (`bench_latency_cycles`) | 56 cycles | 44 |
+| utilization | 52% after global placement | 51.9% after global placement, 55.6% routed with repair cells |
+| outline | 1.5:1, long side west to east | core 1,908 x 1,273.86 um (1.498:1), die 1,928.16 x 1,296.54 um (2,499,937 um2) |
+| cells | 66,000 x 1.5 at synthesis | 95,023 with synthesis buffers, 46,668 logic cells |
+| RTL line and branch coverage | 90% | 100% and 100% |
+| mutants caught | 85% and 70% | 93.3% and 95% |
+| planted faults caught (`faults`) | every entry | 8 of 8 |
+| routing and antennas | no violation | 0 and 0 |
+| DRC (main, front-end, back-end and well rules) and LVS | no marker | 0 markers, LVS 12 of 12 clean |
+| static IR drop, fed at assumed TopMetal2 crossings | 3% per rail | 0.119% (1.43 mV) |
+| power on the workload, typical corner | none set | 23.6 mW |
+| RC correlation, 500 worst routed paths | 3% mean, 10% worst | 1.52% and 5.61% |
+| scan shift through all 8 chains of the final netlist | no wrong bit | 0 wrong |
+| four-state reset simulation: no control output unknown | none | pass on the RTL and the final netlist |
+| datapath clock gate: no edge while frozen or idle | none | pass |
 
 Gate-level simulation of the synthesized and final netlists, equivalence, the
-RTL comparison, structure, crossings, placement, macros, grid and goals passed
-in S2. The IHP extra rule sets were left out of DRC: on the F2 layout four of
-the six sets ended with no marker and two had not ended after 100 minutes.
-Sign-off's lock, frozen, rebuilt, levels, faults and record checks had nothing
-to judge in S2: no lock copy stands beside a clean checkout (in the project's
-checkout the lock check passes), no [frozen], [[rebuilt]] or [[fault]] entries
-exist, and `--record` wrote `runs/signoff.csv` rather than comparing with it.
+RTL comparison, structure, crossings, placement, macros, grid and goals passed.
+The IHP extra rule sets were left out of DRC, as sign-off does at a release of
+over 10,000 cells, and metal density was not checked.
+
+The flow's slack and sign-off's, by stage, are given in the integration notes
+and in `runs/runs.rst` (`make run-table`). The setup gap at the routed database,
+0.754 ns in run S2, was closed at its causes before routing: the estimates now
+carry the kit's 12% capacitance spread at the slow and fast corners, weak cells
+are kept off long wires, SRAM capture registers stand beside their pins, hold
+delay cells for scan go to the scan inputs, and setup is repaired after global
+routing. The three ECO rounds then only repaired hold at the fast corner (from
++0.021 ns to +0.064 ns) and one clock pin's slew.
 
 ## RTL freeze
 
@@ -83,29 +102,37 @@ make ci
 ```
 
 It runs the sign-off function checks on the RTL (lock, design, bench, coverage and
-mutants), then the flow through global placement with the floorplan and scan
-check, its planted-fault test, and `signoff run --early` on the placed database.
-It prints a passed and failed count and fails if any part failed.
+mutants) and the datapath clock gate check, then the flow through global
+placement with the floorplan and scan check, its planted-fault test, and
+`signoff run --early` on the placed database. It prints a passed and failed count
+and fails if any part failed. `.ci/run` installs Make, rsync, Python and Icarus
+Verilog from the distribution and runs it with an empty HOME.
 
 | target | result |
 |---|---|
-| `make platform` | flow platform generated from the installed kit under `build/flow/platform` |
+| `make platform` | technology set-up generated from the installed kit under `build/flow/platform` |
 | `make synth` | synthesis, `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan, global and detailed placement |
 | `make ci-flow` | flow through global placement and its checks |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
 | `make eco` | three ECO rounds on sign-off's parasitics of the routed layout, and the final GDS |
 | `make power-sources` | the IR feed points, written into `signoff/woodruff_cem.power.toml` |
-| `make signoff` | layout to GDS through the ECO, the full sign-off run with `--record`, and every own check |
-| `make scan-sim` | shift through all 8 scan chains of the placed netlist |
+| `make signoff` | layout to GDS through the ECO, every own check, then the full sign-off run compared with `runs/signoff.csv` |
+| `make signoff RECORD=1` | the same, with the sign-off figures written to `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the final database under `build/handoff`, and their checks |
+| `make scan-sim` | shift through all 8 scan chains of a placed or routed netlist |
 | `make xcheck` | four-state reset simulation of the RTL and a netlist in Icarus |
+| `make gate-check` | edges of each pipeline's gated datapath clock while frozen, idle and in one pass |
 | `make stage-margins` | setup margin per clock after placement and after the clock tree |
-| `make rc-correlation` | global-route delay estimate against extraction on the 500 worst paths |
+| `make rc-correlation` | global-route delay estimate against extraction on the 500 worst routed paths |
+| `make rc-fit` | the per-layer and via RC fitted again on the last build's nets |
+| `make run-table` | the flow's and sign-off's slack by stage and ECO round |
 | `make image` | layout picture of the placed design |
 
-Every own check has a target that plants a fault or reads a bad input and
-expects it to fail (`check-floorplan-faults`, `scan-sim-faults`,
-`xcheck-faults`).
+Every own check has a target or a sign-off `[[fault]]` entry that plants a fault
+or reads a bad input and expects it to fail (`check-floorplan-faults`,
+`scan-sim-faults`, `xcheck-faults`, `handoff-faults`, and the `datapath_gate_open`
+fault for `gate-check`).
 
 `build/` holds every output and is not committed.
 
@@ -114,14 +141,31 @@ expects it to fail (`check-floorplan-faults`, `scan-sim-faults`,
 - `doc/spec.rst`: block specification, the plan of record with floorplan and clocking
 - `doc/interface.rst`: ports, registers and access rules
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/integration.rst`: integration notes for the chip, with the hand-off views
 - `runs/runs.rst`: table of runs and their records
 
-## Open items
+## Open items and known limits
 
-- The four-state reset simulation of the final netlist finds `scan_out[4:0]` unknown after reset, because five core chains end on registers without reset. The RTL ties the scan outputs low, so the RTL run passes. The scan stitch must end each chain on a reset register, or gate the scan outputs with the scan enable.
-- The IHP extra DRC rule sets are not run (see above).
-- The IR analysis assumes the chip's TopMetal2 straps every 75.6 um per supply (specification, section 8.4); the chip's integration must confirm it.
-- Setup closes with 54 ps at the slow corner only after the third ECO round, which resizes cells. The ECO times the nets it creates without wires until the next extraction, so its buffering read up to 0.5 ns optimistic on them (runs F3 and S1).
-- Three mutants survive with no port-visible test: the first stage of the core's access-request synchroniser without reset, the pipeline clock-gate enable stuck at 1, and the coefficient SRAM's read enable during writes.
-- Under Verilator the test-mode reset bypass takes effect one edge late, so the bench accepts the first or the second edge in test mode.
-- `signoff`'s port-register skew, insertion delay and utilization figures stand in for own scripts, because the command measures them.
+- The IHP extra DRC rule sets and the density rules were not run. On the F2
+  layout four of the six extra sets ended with no marker and two had not ended
+  after 100 minutes.
+- The IR analysis assumes the chip's TopMetal2 straps every 75.6 um per supply
+  (specification, section 8.4). The chip's integration must confirm it.
+- Three mutants survive. Two are equivalent at every port: the first stage of
+  the core's access-request synchroniser without reset (the fabric raises no
+  request until it has seen the core running), and the coefficient SRAM read
+  during writes (read data is used only after a read of its own). The third,
+  the pipeline clock-gate enable held at 1, changes only activity; the bench may
+  not look inside the design, so `make gate-check` tests the gated clock
+  instead and fails on that fault. The arguments stand beside the bench's
+  nearest checks.
+- The ECO times the nets it creates without wires until the next extraction, so
+  hold repaired to 60 ps read +0.023 ns at the next extraction in round 1 of run
+  C2, and the second round finished it.
+- Capture mode (`scan_en` 0, `test_mode` 1) has no constraints of its own and
+  was not signed off.
+- The hand-off timing models carry no on-chip variation and cover functional
+  mode only, and the abstract leaves the strip along the south boundary below
+  the block's shapes unobstructed (integration notes, section 11).
+- `signoff`'s port-register skew, insertion delay and utilization figures stand
+  in for own scripts, because the command measures them.
