@@ -620,3 +620,14 @@ DRC 0 markers (main, front-end, back-end and well rules), LVS 12 of 12, IR drop
 typical corner, port skew 0.179 ns, insertion delay 2.21 ns, utilization 55.6%,
 0 router violations, 0 antenna violations, RC correlation 1.52% and 5.61%. The
 IHP extra rule sets and the density rules were not run.
+
+After ``runs/signoff.csv`` was committed (commit 70f9494), ``signoff run --release``
+ran on C2's build in its clone brought to that commit, whose flow, constraint and
+RTL inputs equal df5af75's:
+
+.. code-block:: text
+
+   SIGNOFF PASS woodruff_cem: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Record compared every figure with the committed file and passed 18 of 18 items.
+Release 1.0 is commit 70f9494, built by run C2.

@@ -29,7 +29,10 @@ applicable there (no lock copy stands beside a clone, nothing is frozen or
 rebuilt, the block holds no hardened block, and `RECORD=1` wrote
 `runs/signoff.csv` from this run). In the project's checkout `signoff run --only
 lock,goals` passes with the bench and placement checks that measure the goals'
-figures. `signoff run --release` on the same build is recorded in `runs/runs.rst`.
+figures. `signoff run --release` on the same build, at commit 70f9494 with the
+recorded `runs/signoff.csv`, ended **SIGNOFF PASS** with 30 checks passed (record
+compared) and lock, frozen, rebuilt and levels not applicable. Release 1.0 is
+commit 70f9494, built by run C2 (`runs/runs.rst`, record 2.13).
 Every own check passed, and `signoff/pending` is empty. The block is signed off
 at this release.
 
