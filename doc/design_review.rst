@@ -205,3 +205,62 @@ alone, to a reviewer who had no part in them. The table lists the findings.
      - low
      - The hierarchy-kept synthesis is run H1 in the run records.
      - run records
+
+3 ECO 1 Findings
+================
+
+Section 10 of the plan (saturation status, release 1.1) was reviewed in the same
+way, by one reviewer who had no part in it. The table lists each finding with its
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A clipped klystron product stays in its gated stage, so an event
+       register on the ungated clock that sampled the raw overflow set the
+       flag again after a DROPS clear while frozen, in idle cycles and after a
+       core reset.
+     - high
+     - Every saturation, the klystron's included, is qualified by the load of
+       the register that keeps the result (specification 10.1).
+     - pending
+   * - E2
+     - The overflow logic, an AND with the load strobe, an OR over the units
+       and a wire to an ungated leaf would take about 0.5 ns from a combine
+       stage planned to its 5.5 ns budget, and the ECO repaired only hold and
+       slew.
+     - high
+     - Each overflow is registered beside its result on the same clock, the
+       event is formed one cycle later and that cycle is in the stated bound
+       (specification 10.2). The ECO rounds repair setup too.
+     - pending
+   * - E3
+     - A STATUS read in the first cycle after a fabric reset returns 0 with
+       the core's flag set, and the next read returns 1.
+     - medium
+     - The two-cycle window is stated for OVERRUN and SATURATED
+       (specification 10.3, interface specification 3.1).
+     - pending
+   * - E4
+     - Clipping only the state, one coupler output and K, in one pipeline,
+       leaves the other pipeline's event and the units that load v_f, v_r, the
+       probe and the other output unobserved.
+     - medium
+     - Each kept result is clipped alone in each pipeline, and an unused
+       combine slot is clipped with the flag staying 0.
+     - pending
+   * - E5
+     - Upsizing a driver whose load grew, or a hold buffer legalised beside
+       its driver, moves a released cell.
+     - medium
+     - Every released instance is fixed and kept from resizing before
+       repair, so only new cells are placed and legalised (specification
+       10.5).
+     - pending

@@ -86,9 +86,10 @@ address.
 =============  ==========  ======  ======  ===========================================
 address        name        access  domain  content
 =============  ==========  ======  ======  ===========================================
-0x0000         ID          R       fabric  0x5743_0001
+0x0000         ID          R       fabric  0x5743_0002 (release 1.0: 0x5743_0001)
 0x0004         CTRL        R/W     fabric  bit 0 UPDATE_REQ, bit 1 CLEAR_STATE; reset 0x3
-0x0008         STATUS      R       fabric  bit 0 FROZEN, bit 1 CORE_RESET, bit 2 OVERRUN
+0x0008         STATUS      R       fabric  bit 0 FROZEN, bit 1 CORE_RESET, bit 2 OVERRUN,
+                                           bit 3 SATURATED (release 1.0: 0)
 0x000C         DROPS       R/W     core    bits 15:0 drop count; a write clears it
 0x0100 + 4c    CAVITY c    R/W     core    bits 7:0 delay d, bits 21:16 round trip r
 0x0800-0x0FFC  TABLE       R/W     core    klystron gain, entry (address - 0x0800) / 4
@@ -101,9 +102,12 @@ Unused bits read as 0. c runs from 0 to 7.
 * CTRL reads back UPDATE_REQ and CLEAR_STATE. Its writes follow section 4.
 * STATUS.FROZEN is the fabric's synchronised copy of the core's acknowledge.
   STATUS.CORE_RESET is 1 while the fabric sees the core in reset. STATUS.OVERRUN
-  is the synchronised sticky overrun flag.
+  is the synchronised sticky overrun flag. STATUS.SATURATED is the synchronised
+  sticky saturation flag of release 1.1 (section 3.1).
+* ID tells the releases apart: 0x5743_0001 is release 1.0 and 0x5743_0002 is
+  release 1.1.
 * DROPS counts dropped drive samples, saturating at 65,535. A write of any value
-  clears the count and the overrun flag.
+  clears the count, the overrun flag and the saturation flag.
 * CAVITY c holds the delay d (1 to 255) and round trip r (1 to 32) of cavity c,
   both 1 after a core reset. A write with d = 0, r = 0 or r > 32 gets ERROR and
   changes nothing.
@@ -112,6 +116,29 @@ Unused bits read as 0. c runs from 0 to 7.
   0x1000 + 0x200n + 8w: its bits 31:0 at the lower address and its bits 63:32 at
   the next. A write changes only its own half. The word layout is in the block
   specification, section 3.5.
+
+3.1 Saturation flag
+-------------------
+
+In release 1.1 the core sets its saturation flag when the quantiser saturates on
+a result that the datapath keeps, in a pass of an accepted sample: the klystron
+output K, or a pipeline's v_f, cavity state, v_r, probe, forward or reflected
+output. Each saturation counts only when the register that keeps the result
+loads it, so idle cycles, unused combine slots and cycles while frozen never set
+the flag. The block specification (section 10) lists the results and their
+registers. The flag is cleared by a DROPS write and by a core reset, and a fabric
+reset leaves it as it is.
+
+The core's flag is set at the second rising ``clk_core`` edge after the edge that
+registers the clipped result, which for the forward and reflected outputs is the
+first edge after ``emuP_valid`` rises for the cavity. A STATUS read whose address
+phase is registered on the third rising ``clk_fabric`` edge after that, or later,
+returns SATURATED = 1.
+
+After ``ahb_hresetn`` rises, a STATUS read whose address phase is registered on
+the first or second rising ``clk_fabric`` edge returns OVERRUN = 0 and SATURATED =
+0, because the status synchronisers start at 0. Later reads return the core's
+flags. OVERRUN behaves the same way in release 1.0.
 
 4 Access Rules
 ==============
@@ -177,6 +204,11 @@ CTRL write while UPDATE_REQ is 1 and FROZEN is 0    ERROR, the request cannot be
 DROPS read and a drop in the same core cycle        the read returns the count before or after that
                                                     drop; the order is free
 DROPS write and a drop in the same core cycle       the count is cleared and that drop is lost
+DROPS write and a saturation in the same core       SATURATED is cleared and that saturation is
+cycle (release 1.1)                                 lost
+fabric reset with SATURATED or OVERRUN set          the core keeps its flags; STATUS reads 0 for
+                                                    them in the first two cycles after
+                                                    ahb_hresetn rises and the flags after that
 drive_valid while frozen or requested               dropped and counted
 drive_valid off the 16-cycle grid while in flight   dropped, counted and sets the overrun flag
 drive_valid in the cycle the request is seen        dropped and counted
@@ -208,6 +240,7 @@ CTRL                0x3                          0x3, set by the fabric
 STATUS.FROZEN       1 once synchronised          1
 STATUS.CORE_RESET   follows the core             1 during the reset
 DROPS, OVERRUN      kept                         0
+SATURATED (1.1)     kept, reads 0 for 2 cycles   0
 CAVITY              kept                         d = 1, r = 1
 TABLE, COEF         kept                         kept
 cavity states       kept until the next release  0

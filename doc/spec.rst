@@ -593,3 +593,119 @@ exceeds 170 ps at the slow corner (about 138 ps at the typical corner) get a
 buffer beside them. The third only resizes cells for setup and repairs hold,
 because a buffer's new nets are timed without wires until the next extraction.
 Only new and resized cells move, and only their nets are routed again.
+
+10 Release 1.1: Saturation Status
+=================================
+
+Release 1.1 adds a sticky status flag that tells the host that the emulated
+plant has left its linear range, because a controller tested against a clipped
+plant sees a response that the model does not predict. The change is made as an
+engineering change order (ECO 1) on the routed layout of release 1.0, which
+stays as it is.
+
+10.1 Function
+-------------
+
+The table lists what release 1.1 changes at the host interface. Everything else
+is as in release 1.0.
+
+=================  ===============  ==========================================
+item               release 1.0      release 1.1
+=================  ===============  ==========================================
+ID (0x0000)        0x5743_0001      0x5743_0002
+STATUS bit 3       reads 0          SATURATED, sticky
+=================  ===============  ==========================================
+
+SATURATED is set when Q saturates on a result that the datapath keeps, in a pass
+of an accepted sample. The kept results and the registers that keep them are
+listed below. Each saturation counts only in the cycle in which its register
+loads the result, so a result that no register keeps never sets the flag: idle
+cycles, the combine slots whose result is not used, cycles while frozen and a
+clipped value that stays in a gated stage.
+
+=================  ==========================  =================================
+result             where it is formed          kept by
+=================  ==========================  =================================
+K                  klystron, cycle 7           K register, at each accepted
+                                               sample
+v_f                combine, offset 4           v_f hold register, offset 5
+s                  combine, offset 7           the cavity's state register
+v_r                combine, offset 10          v_r hold register and the
+                                               circulator history, offset 11
+probe              combine, offset 10          probe hold register, offset 11
+fwd, refl          combine, offset 13          output registers, offset 14
+=================  ==========================  =================================
+
+Both halves (real and imaginary) of each result count. A state register loaded
+with 0 by a clear does not keep a result.
+
+SATURATED is cleared by a DROPS write, exactly as OVERRUN is, and by a core
+reset. A DROPS write and a saturation in the same core cycle leave the flag
+cleared, as the drop count loses a drop in that case. A fabric reset leaves the
+core's flag as it is.
+
+10.2 Bound
+----------
+
+The overflow of each combine unit and of the klystron's two quantisers is
+registered beside the result, and the saturation event is formed one cycle later
+on the ungated core clock. The core's flag is therefore set at the second rising
+``clk_core`` edge after the edge that registers the clipped result. For the
+forward and reflected outputs that is the first edge after the one at which
+``emuP_valid`` rises for the cavity. Every other kept result of a cavity is
+registered earlier in the same pass, and a clipped K is registered before any
+cavity uses it.
+
+The flag crosses to the fabric through a two-stage synchroniser, like OVERRUN.
+A STATUS read whose address phase is registered on the third rising ``clk_fabric``
+edge after the core's flag is set, or on any later edge, returns SATURATED = 1.
+From the saturating cavity's output this is 1 core cycle plus 3 fabric cycles,
+8.7 ns + 60 ns, at the latest. A read registered earlier may return 0 or 1.
+
+10.3 Reset window
+-----------------
+
+The status synchronisers start at 0 after a fabric reset, while the core keeps
+its flags. A STATUS read whose address phase is registered on the first or the
+second rising ``clk_fabric`` edge after ``ahb_hresetn`` rises therefore returns
+OVERRUN = 0 and SATURATED = 0, and reads from the third edge on return the core's
+flags. Release 1.0 behaves the same way for OVERRUN.
+
+10.4 Implementation
+-------------------
+
+The ECO adds, in each pipeline, one overflow register beside each of the four
+combine units' result registers, on the same gated datapath clock, and one
+saturation event register on ``clk_core``. Each overflow term of the event is
+qualified by the delayed load strobe of the register that keeps the result. The
+klystron gets two overflow registers beside K and an event register qualified by
+the delayed load of K. The host's core side keeps the sticky flag beside the
+overrun flag, with the same clear, and the fabric side reads it through its own
+two-stage synchroniser.
+
+The estimate of the change is 100 cells: about 20 registers, a tie cell for
+each register without reset, about 40 gates and up to 30 buffers from repair.
+The ECO's sign-off allows twice that.
+
+10.5 Layout change
+------------------
+
+The RTL and scripts of release 1.0 are unchanged, so the build of release 1.0
+can be repeated. The RTL change is a patch that is applied to a copy of the
+sources and synthesised with the released settings, for the equivalence proof.
+The layout change is a script on the released routed layout:
+
+1. The new cells are created and connected as edits to the released netlist.
+   Every released cell is fixed and kept from resizing.
+2. The new cells are placed in free sites beside their logic.
+3. The new registers are scan registers, stitched into a chain of their own
+   clock domain. No chain ends on a synchroniser's first stage or on a
+   register without reset, and the chain count stays 8.
+4. Each new clock pin joins a leaf net of its own clock that has room below the
+   fanout and clock slew limits.
+5. The changed nets are routed incrementally, and the released ECO rounds repair
+   setup, hold and slew.
+
+Release 1.1 is signed off with its own configuration, which holds the same
+limits as the block and checks that no released cell has moved, and that the
+pins, their order and the outline are unchanged.
