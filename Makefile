@@ -29,7 +29,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -298,18 +298,21 @@ clean:
 # Continuous integration
 # ============================================================================
 
-# Sign-off's function group on the RTL, then the flow through global placement
-# with its checks. Every part runs, and the target fails if any of them failed.
+# Sign-off's function group on the RTL of release 1.0 and on ECO 1's patched
+# copy, then the flow through global placement with its checks. Every part
+# runs, and the target fails if any of them failed.
 CI_OUT := $(PROJECT_ROOT)/build/ci
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for part in function flow; do \
+	for part in function eco1 flow; do \
 	  if $(MAKE) --no-print-directory ci-$$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-eco1: eco1-ci
 
 ci-function:
 	set -o pipefail; signoff run signoff/woodruff_cem.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff 2>&1 \
@@ -403,10 +406,11 @@ xcheck-faults:
 # Sign-off
 # ============================================================================
 
-# Rebuilds the layout to GDS through the ECO, runs every own check on the final
-# layout, then the sign-off command, whose planted faults use what the own
-# checks built, and builds the hand-off views. Each part runs, and the target
-# fails if any of them failed.
+# Rebuilds release 1.0's layout to GDS through its ECO rounds, runs every own
+# check on it, then the sign-off command, whose planted faults use what the own
+# checks built. ECO 1 is then built on that layout and signed off in the same
+# way, and the hand-off views of release 1.1 are built from its database. Each
+# part runs, and the target fails if any of them failed.
 # The run is compared with runs/signoff.csv, and RECORD=1 writes that file
 # from this run in its place.
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
@@ -424,7 +428,9 @@ signoff: $(RESULTS)/7_3_eco.gds
 	done; \
 	signoff run signoff/woodruff_cem.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff failed"; }; \
+	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: ECO 1 failed"; }; \
+	$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) HANDOFF_STAGE=$(ECO1_STAGE) \
+	  HANDOFF_CONFIG=signoff/woodruff_cem_eco1.toml || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 
 # ============================================================================
@@ -441,3 +447,4 @@ gate-check:
 	tests/clock_gate_check.sh --design design.json --out $(GATE_CHECK)
 
 include flow/handoff.mk
+include flow/eco1.mk

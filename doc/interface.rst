@@ -132,8 +132,8 @@ reset leaves it as it is.
 The core's flag is set at the second rising ``clk_core`` edge after the edge that
 registers the clipped result, which for the forward and reflected outputs is the
 first edge after ``emuP_valid`` rises for the cavity. A STATUS read whose address
-phase is registered on the third rising ``clk_fabric`` edge after that, or later,
-returns SATURATED = 1.
+phase is registered on the fourth rising ``clk_fabric`` edge after that, or later,
+returns SATURATED = 1. A read registered on an earlier edge may return 0 or 1.
 
 After ``ahb_hresetn`` rises, a STATUS read whose address phase is registered on
 the first or second rising ``clk_fabric`` edge returns OVERRUN = 0 and SATURATED =

@@ -657,10 +657,13 @@ registered earlier in the same pass, and a clipped K is registered before any
 cavity uses it.
 
 The flag crosses to the fabric through a two-stage synchroniser, like OVERRUN.
-A STATUS read whose address phase is registered on the third rising ``clk_fabric``
-edge after the core's flag is set, or on any later edge, returns SATURATED = 1.
-From the saturating cavity's output this is 1 core cycle plus 3 fabric cycles,
-8.7 ns + 60 ns, at the latest. A read registered earlier may return 0 or 1.
+The first stage captures it at the first or, if that edge comes too close, the
+second rising ``clk_fabric`` edge after the core's flag is set. A STATUS read
+whose address phase is registered on the fourth rising ``clk_fabric`` edge after
+the flag is set, or on any later edge, returns SATURATED = 1. From the
+saturating cavity's output this is 1 core cycle plus 4 fabric cycles, 8.7 ns +
+80 ns, at the latest. A read registered on the third edge or earlier may return 0
+or 1.
 
 10.3 Reset window
 -----------------

@@ -2,12 +2,13 @@
 # handoff.mk : views of the final block for chip integration
 # ============================================================================
 
-HANDOFF       ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_STAGE ?= 7_3_eco
-HANDOFF_DB    := $(RESULTS)/$(HANDOFF_STAGE)
-HANDOFF_WORK  := $(HANDOFF)/work
-HANDOFF_STAMP := $(HANDOFF_WORK)/stamps
-HANDOFF_NAME  := $(HANDOFF)/$(DESIGN_NAME)
+HANDOFF        ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_STAGE  ?= 7_3_eco
+HANDOFF_CONFIG ?= signoff/woodruff_cem.toml
+HANDOFF_DB     := $(RESULTS)/$(HANDOFF_STAGE)
+HANDOFF_WORK   := $(HANDOFF)/work
+HANDOFF_STAMP  := $(HANDOFF_WORK)/stamps
+HANDOFF_NAME   := $(HANDOFF)/$(DESIGN_NAME)
 
 HANDOFF_CORNERS    := slow typ fast
 HANDOFF_MODES      := func shift
@@ -29,7 +30,7 @@ handoff: $(HANDOFF_WORK)/checks.txt
 # The final database is read by content and has no rule here, so hand-off
 # never remakes the signed-off layout
 handoff_database_INPUTS   = $(HANDOFF_DB).odb
-handoff_database_SETTINGS = $(HANDOFF_DB)
+handoff_database_SETTINGS = $(HANDOFF_DB) $(HANDOFF_CONFIG)
 handoff_gds_INPUTS        = $(HANDOFF_DB).gds
 handoff_abstract_INPUTS   = $(HANDOFF_STAMP)/handoff_database.md5 flow/handoff/abstract.tcl flow/load.tcl
 handoff_extraction_INPUTS = $(HANDOFF_STAMP)/handoff_database.md5
@@ -74,7 +75,7 @@ HANDOFF_EXTRACTION := $(HANDOFF_WORK)/extraction
 $(HANDOFF_EXTRACTION)/.done: $(HANDOFF_STAMP)/handoff_extraction.md5
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@rm -f $@
-	set -o pipefail; cd $(HANDOFF_ROOT) && signoff run signoff/woodruff_cem.toml --only parasitics -D stage=$(HANDOFF_STAGE) \
+	set -o pipefail; cd $(HANDOFF_ROOT) && signoff run $(HANDOFF_CONFIG) --only parasitics -D stage=$(HANDOFF_STAGE) \
 	  --out $(HANDOFF_EXTRACTION) 2>&1 | tee $(HANDOFF_WORK)/logs/extraction.log | tail -n 3
 	@grep -q '^PASS  parasitics' $(HANDOFF_WORK)/logs/extraction.log
 	cmp $(HANDOFF_EXTRACTION)/layout/final.odb $(HANDOFF_DB).odb

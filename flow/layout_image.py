@@ -4,7 +4,7 @@
 
 import pya
 
-# Variables from the command line (-rd): def_file, lef_files, map_file, image
+# Variables from the command line (-rd): def_file, lef_files, map_file, image, marks
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
@@ -32,6 +32,25 @@ for name, layer, datatype, frame, fill, pattern in shown:
     props.frame_color = frame
     props.fill_color = fill
     props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
+
+# Optional marks, one box a line in um (x0 y0 x1 y1), drawn large enough to see
+marks = globals().get("marks", "")
+if marks:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    for line in open(marks):
+        x0, y0, x1, y1 = (float(value) for value in line.split())
+        centre = pya.DPoint((x0 + x1) / 2, (y0 + y1) / 2)
+        top.shapes(mark_layer).insert(pya.DBox(centre.x - 12, centre.y - 12, centre.x + 12, centre.y + 12))
+    props = pya.LayerPropertiesNode()
+    props.name = "ECO cells"
+    props.source = "1000/0@1"
+    props.frame_color = 0xd000d0
+    props.fill_color = 0xd000d0
+    props.dither_pattern = 0
+    props.width = 2
     view.insert_layer(view.end_layers(), props)
 
 view.set_config("background-color", "#ffffff")
