@@ -663,7 +663,11 @@ whose address phase is registered on the fourth rising ``clk_fabric`` edge after
 the flag is set, or on any later edge, returns SATURATED = 1. From the
 saturating cavity's output this is 1 core cycle plus 4 fabric cycles, 8.7 ns +
 80 ns, at the latest. A read registered on the third edge or earlier may return 0
-or 1.
+or 1. Where the first stage captures the flag at the first edge, as in a
+simulation without delays, the read on the third edge returns 1.
+
+A DROPS write clears the flag at the core edge at which it clears the drop
+count, and a core reset clears it when the reset is asserted.
 
 10.3 Reset window
 -----------------

@@ -106,6 +106,7 @@ eco1-signoff: $(ECO1_DB).gds
 
 # Sign-off's function group on the patched RTL, and its clock gates
 eco1-ci: $(ECO1_DESIGN)
+	@mkdir -p $(CI_OUT)
 	set -o pipefail; signoff run signoff/woodruff_cem_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco1 2>&1 \
 	  | tee $(CI_OUT)/signoff_eco1.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_OUT)/signoff_eco1.log
