@@ -66,7 +66,7 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_DESIGN) $(PLATFORM_DIR)/settings.tcl $(STAMPS)
 ECO1_STAGE       ?= 9_3_eco
 ECO1_DB          := $(ECO1_RESULTS)/$(ECO1_STAGE)
 ECO1_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/eco1
-ECO1_OWN_CHECKS  := eco1-scan-sim eco1-xcheck eco1-gate-check eco1-check-floorplan
+ECO1_OWN_CHECKS  := eco1-match-check eco1-scan-sim eco1-xcheck eco1-gate-check eco1-check-floorplan
 
 .PHONY: eco1-scan-sim eco1-xcheck eco1-gate-check eco1-check-floorplan eco1-signoff eco1-ci
 
@@ -100,6 +100,7 @@ eco1-signoff: $(ECO1_DB).gds
 	for check in $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory eco1-new-paths || { status=1; echo "signoff: eco1-new-paths failed"; }; \
 	signoff run signoff/woodruff_cem_eco1.toml $(if $(filter 1,$(ECO1_RECORD)),--record) --out $(ECO1_SIGNOFF_OUT) 2>&1 | tee $(ECO1_LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(ECO1_LOGS)/signoff.log || status=1; \
 	exit $$status
@@ -128,4 +129,4 @@ eco1-image:
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd marks=$(ECO1)/image/marks.txt -rd image=$(ECO1_IMAGE) > $(ECO1_LOGS)/image.log 2>&1
 	@test -s $(ECO1_IMAGE)
 
--include flow/eco1_layout.mk
+include flow/eco1_layout.mk
