@@ -402,6 +402,9 @@ xcheck-faults:
 	! tests/xcheck.sh --design design.json --root $(XCHECK)/faults --out $(XCHECK)/faults > $(XCHECK)/faults/xcheck.log 2>&1
 	grep -E '^xcheck: emu[01]_valid = ' $(XCHECK)/faults/xcheck.log
 
+# ECO 1 on the released layout
+include flow/eco1.mk
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -419,15 +422,24 @@ RECORD      ?= 0
 SIGNOFF_ARGS = $(if $(filter 1,$(RECORD)),--record)
 
 .PHONY: signoff
-signoff: $(RESULTS)/7_3_eco.gds
-	@mkdir -p $(LOGS)
+# ECO 1's layout is built beside release 1.0's checks. Its make treats what
+# release 1.0 and the resynthesis built as done, so that the two makes never
+# write the same stamp.
+ECO1_BESIDE := -o $(RESULTS)/7_3_eco.odb -o $(RESULTS)/7_3_eco.gds -o $(ECO1_RESULTS)/1_synth.v \
+               -o $(PLATFORM_DIR)/settings.tcl -o $(ECO1_DESIGN)
+
+signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
+	@mkdir -p $(LOGS) $(ECO1_LOGS)
 	status=0; \
+	$(MAKE) --no-print-directory $(ECO1_BESIDE) $(ECO1_DB).gds > $(ECO1_LOGS)/layout.log 2>&1 & layout=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_3_eco.odb XCHECK_NETLIST=$(RESULTS)/7_3_eco.v \
 	    CHECK_DB=$(RESULTS)/3_1_global_place.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	signoff run signoff/woodruff_cem.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
+	wait $$layout || { status=1; echo "signoff: ECO 1 layout failed"; tail -n 30 $(ECO1_LOGS)/layout.log; }; \
+	grep -E '^(stage|eco1:|eco:)' $(ECO1_LOGS)/layout.log; \
 	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: ECO 1 failed"; }; \
 	$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) HANDOFF_STAGE=$(ECO1_STAGE) \
 	  HANDOFF_CONFIG=signoff/woodruff_cem_eco1.toml || { status=1; echo "signoff: handoff failed"; }; \
@@ -447,4 +459,3 @@ gate-check:
 	tests/clock_gate_check.sh --design design.json --out $(GATE_CHECK)
 
 include flow/handoff.mk
-include flow/eco1.mk

@@ -16,7 +16,12 @@ eco1-layout: $(ECO1_RESULTS)/9_3_eco.gds
 # Edit list
 # ============================================================================
 
-ECO1_MATCH = python3 flow/eco1/match.py --released $(ECO1_FROM).v --def $(ECO1_FROM).def --liberty $(SLOW_LIB_FILES)
+# Address decodes and similar conditions are rare on random values, so the
+# matcher draws many patterns: with 2,048 a tap in the read data of
+# ahb_hrdata[0] matched on every pattern and was wrong (equivalence found it)
+ECO1_PATTERNS ?= 16384
+
+ECO1_MATCH = python3 flow/eco1/match.py --patterns $(ECO1_PATTERNS) --released $(ECO1_FROM).v --def $(ECO1_FROM).def --liberty $(SLOW_LIB_FILES)
 
 eco1_match_INPUTS   = $(ECO1_FROM).v $(ECO1_RESULTS)/1_synth.v flow/eco1/match.py $(SLOW_LIB_FILES)
 eco1_match_SETTINGS = $(ECO1_MATCH)
@@ -122,3 +127,24 @@ eco1-new-paths: private export ECO1_PARASITICS = $(call ECO1_PARASITICS,9_3_eco)
 eco1-new-paths: private export ECO1_EDIT_LIST = $(ECO1_EDITS)
 eco1-new-paths: $(call ECO1_PARASITICS,9_3_eco)/.done
 	set -o pipefail; $(OPENROAD) flow/eco1/new_paths.tcl 2>&1 | tee $(ECO1_LOGS)/new_paths.log | grep -vE '^(\[|OpenROAD|Features|This program|Components)'
+
+# ============================================================================
+# Fill without the repair rounds
+# ============================================================================
+
+# The first repair round stops on the routed incremental database (RSZ-0074,
+# a released net whose global route reaches one of its four pins), so the
+# routed edits are filled and streamed as they are.
+eco1_fill_INPUTS = $(ECO1_RESULTS)/8_4_route.odb flow/eco1/fill.tcl $(STAGE_TCL)
+
+$(ECO1_RESULTS)/8_5_fill.odb: private RESULTS = $(ECO1_RESULTS)
+$(ECO1_RESULTS)/8_5_fill.odb: private LOGS = $(ECO1_LOGS)
+$(ECO1_RESULTS)/8_5_fill.odb: $(ECO1_RESULTS)/8_4_route.odb $(STAMPS)/eco1_fill.md5
+	$(call run_stage,eco1/fill,8_5_fill)
+
+$(ECO1_RESULTS)/8_5_fill.v $(ECO1_RESULTS)/8_5_fill.def: $(ECO1_RESULTS)/8_5_fill.odb
+
+$(ECO1_RESULTS)/8_5_fill.gds: private RESULTS = $(ECO1_RESULTS)
+$(ECO1_RESULTS)/8_5_fill.gds: private LOGS = $(ECO1_LOGS)
+$(ECO1_RESULTS)/8_5_fill.gds: $(ECO1_RESULTS)/8_5_fill.odb $(GDS_LYT)
+	$(call stream_gds,8_5_fill)

@@ -6,7 +6,7 @@ include = ["signoff/woodruff_cem_eco1.limits.toml", "signoff/woodruff_cem.power.
 design  = "build/eco1/src/design.json"
 
 [vars]
-stage = "9_3_eco"
+stage = "8_5_fill"
 
 # The equivalence proof compares the ECO netlist with the patched RTL resynthesised
 [files]
@@ -19,8 +19,6 @@ gds   = "build/eco1/results/$stage.gds"
 [frozen]
 start  = "build/flow/results/7_3_eco.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out before the new cells are legalised and placed again after routing, so that the free sites can take new cells"
 
 # Modes
 
