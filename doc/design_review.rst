@@ -230,7 +230,8 @@ fix and the test or run that covers it.
      - high
      - Every saturation, the klystron's included, is qualified by the load of
        the register that keeps the result (specification 10.1).
-     - pending
+     - bench ``clears`` and the reset runs; planted fault
+       ``klystron_unqualified`` fails ``bench``
    * - E2
      - The overflow logic, an AND with the load strobe, an OR over the units
        and a wire to an ungated leaf would take about 0.5 ns from a combine
@@ -240,14 +241,15 @@ fix and the test or run that covers it.
      - Each overflow is registered beside its result on the same clock, the
        event is formed one cycle later and that cycle is in the stated bound
        (specification 10.2). The ECO rounds repair setup too.
-     - pending
+     - run X2: worst new path +0.258 ns setup at the slow corner
+       (``token[7]`` to ``main_real_overflow``); sign-off setup passed
    * - E3
      - A STATUS read in the first cycle after a fabric reset returns 0 with
        the core's flag set, and the next read returns 1.
      - medium
      - The two-cycle window is stated for OVERRUN and SATURATED
        (specification 10.3, interface specification 3.1).
-     - pending
+     - bench ``reset_fabric``
    * - E4
      - Clipping only the state, one coupler output and K, in one pipeline,
        leaves the other pipeline's event and the units that load v_f, v_r, the
@@ -255,7 +257,8 @@ fix and the test or run that covers it.
      - medium
      - Each kept result is clipped alone in each pipeline, and an unused
        combine slot is clipped with the flag staying 0.
-     - pending
+     - bench ``extremes``; mutants 28 of 30 and 19 of 20, no survivor in
+       the new logic (CI, run X2)
    * - E5
      - Upsizing a driver whose load grew, or a hold buffer legalised beside
        its driver, moves a released cell.
@@ -263,4 +266,4 @@ fix and the test or run that covers it.
      - Every released instance is fixed and kept from resizing before
        repair, so only new cells are placed and legalised (specification
        10.5).
-     - pending
+     - run X2: frozen placement kept, 0 released cells moved or removed

@@ -690,3 +690,73 @@ through ``PLATFORM_DIR``. The block brings the following itself:
 * the IR feed points for the TopMetal2 pitch of its chip
 * an RC correlation run on its own routed layout, which shows whether the
   fitted RC holds for it
+
+13 Release 1.1
+==============
+
+Release 1.1 is ECO 1 (block specification, section 10) on the routed layout of
+release 1.0. It adds the saturation flag and changes the ID. The pins, their
+order, the outline, the macros and every placed cell of release 1.0 are
+unchanged, so the abstract, the pin placement and the power connection above
+hold for both releases.
+
+13.1 Register changes
+---------------------
+
+The table gives the two register changes that software sees. The interface
+specification, section 3.1, gives the flag's function and bound.
+
+==========  ===================  ==========================================
+register    release 1.0          release 1.1
+==========  ===================  ==========================================
+ID          0x5743_0001          0x5743_0002
+STATUS[3]   reads 0              SATURATED, sticky, cleared by a DROPS
+                                 write and by a core reset
+==========  ===================  ==========================================
+
+13.2 Scan chains
+----------------
+
+The ECO adds 16 scan registers on ``clk_core`` and 2 on ``clk_fabric``. Each is
+stitched ahead of a register of its own clock near it, so the chain count stays
+8 and each chain still ends on the same register with reset. The table gives the
+chain lengths and the shift simulation of the ECO's netlist in run X2.
+
+=====  ==============  =============  =============  ===================
+chain  clock           release 1.0    release 1.1    shift, run X2
+=====  ==============  =============  =============  ===================
+0      ``clk_core``    507            507            3,044 bits, 0 wrong
+1      ``clk_core``    508            513            3,080 bits, 0 wrong
+2      ``clk_core``    508            509            3,056 bits, 0 wrong
+3      ``clk_core``    508            510            3,062 bits, 0 wrong
+4      ``clk_core``    508            509            3,056 bits, 0 wrong
+5      ``clk_core``    508            513            3,080 bits, 0 wrong
+6      ``clk_core``    508            510            3,062 bits, 0 wrong
+7      ``clk_fabric``  96             98             590 bits, 0 wrong
+=====  ==============  =============  =============  ===================
+
+Loading the longest chain takes 513 shift cycles, 20.52 us, in release 1.1.
+
+13.3 Figures that moved
+-----------------------
+
+The table gives each integration figure of release 1.0 (run C2) that the ECO
+changed, as sign-off measured it on the ECO's layout in run X2. Figures not in
+the table are unchanged.
+
+==============================  ===================  ===================
+figure                          run C2 (1.0)         run X2 (ECO 1)
+==============================  ===================  ===================
+registers on ``clk_core``       3,555                3,571
+registers on ``clk_fabric``     96                   98
+standard-cell area              785,546 um2          787,457 um2
+utilization                     55.6%                55.7%
+setup WNS, shift, slow corner   +6.935 ns            +6.735 ns
+hold WNS, typical corner        +0.147 ns            +0.146 ns
+==============================  ===================  ===================
+
+Setup and hold at the slow and fast corners, clock pin slew, port skew and
+insertion delay are equal in both runs. Run X2 is not a release: its netlist
+fails equivalence on ``ahb_hrdata[0]``, its power and IR drop were not measured,
+and its hand-off views were not built. The views of section 11 are those of
+release 1.0 until release 1.1 is signed off.

@@ -10,7 +10,7 @@ ECO1_EDITS := $(ECO1_RESULTS)/8_0_edits.txt
 
 .PHONY: eco1-layout eco1-match-check
 
-eco1-layout: $(ECO1_RESULTS)/9_3_eco.gds
+eco1-layout: $(ECO1_DB).gds
 
 # ============================================================================
 # Edit list

@@ -42,10 +42,11 @@ C1      890484d  global route        +0.209 ns  0        +0.080  0         n/a  
 C1      890484d  routed, sign-off    +0.106 ns  0        +0.021  0         n/a    n/a         n/a
 C1      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
 C2      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
+X2      44600c9  ECO 1, no rounds    +0.106 ns  0        +0.064  0         0      787,457     55.7%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 
 Rows E1, F3 after the ECO, S1, S2, T1 after routing and C1 and C2 after routing
-are sign-off's figures. C1's last row is its clone continued at commit df5af75
+are sign-off's figures, as is X2, ECO 1 on C2's database. C1's last row is its clone continued at commit df5af75
 after make stopped it (record 2.12). S1 is the clean-checkout
 ``make signoff``, whose DRC column is KLayout's deck. P3 is the clean-checkout CI
 run at 4 threads, F1 the full pass at 8 threads on
@@ -631,3 +632,81 @@ RTL inputs equal df5af75's:
 
 Record compared every figure with the committed file and passed 18 of 18 items.
 Release 1.0 is commit 70f9494, built by run C2.
+
+2.14 X2, ECO 1 on the released database
+---------------------------------------
+
+X2 built ECO 1 (block specification, section 10) in the project checkout on the
+release 1.0 database of run C2, at 8 threads, with the layout scripts of commit
+cbd84e9 and the fill stage of commit 44600c9. It is not the clean release run
+that release 1.1 needs, which has not been run.
+
+The patched RTL was resynthesised with the released settings (95,247 cells with
+synthesis buffers, against 95,023). The net matcher found 18 new registers and 3
+changed ones (``ahb_hrdata[0]``, ``[1]`` and ``[3]``), tapped 78 released nets
+below the fanout limit and copied 87 cells from the resynthesised netlist. The
+edit stage created 105 cells, fixed every released instance and marked it
+dont_touch, placed the new cells beside their logic, stitched the new scan
+registers and joined clock leaves with room, and routed 235 nets incrementally
+(15 minutes). The first released ECO round then stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_119116_/Y'
+   and net '_024747_' at grid (1386000, 298800): found route to 1 pins, expected 4
+
+The net is a released one whose global route in the routed edit database does
+not reach its loads, and the round's repair_design needs it. Setup and hold
+repair had found no violation before it. The routed edits were therefore filled
+(``8_5_fill``) and signed off as they are. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL woodruff_cem_eco1 (not signed off): 25 passed; failed: gatesim,
+   equiv, rtl, frozen, power, ir; not applicable: rebuilt, levels, record
+
+Equivalence and the RTL comparison found one register wrong,
+``u_host_fabric.ahb_hrdata[0]``. Its new data input was built on a released net
+that equalled the needed read enable on every one of 2,048 random patterns, but
+it drops the term that returns STATUS.FROZEN, which needs a rare address decode.
+The gate-level simulation of the final netlist then reads FROZEN as 0 after
+power-up in every run, and power and IR, which need the workload's activity,
+could not run. Frozen failed only on its listed exception for fill, which
+matched no change: fill was placed in the same sites, so the exception is
+removed. The matcher now draws 16,384 patterns; the layout has not been rebuilt
+with it. The table compares C2 with X2.
+
+===========================================  ===================  ===================
+figure                                       C2 (release 1.0)     X2 (ECO 1)
+===========================================  ===================  ===================
+cells added, removed, resized, moved         none                 105, 0, 0, 0
+nets rerouted                                none                 296
+setup WNS, func slow / typical / fast        +0.106 / +3.423 /    +0.106 / +3.423 /
+                                             +4.057 ns            +4.057 ns
+setup WNS, shift slow                        +6.935 ns            +6.735 ns
+setup TNS                                    0                    0
+hold WNS, slow / typical / fast              +0.246 / +0.147 /    +0.245 / +0.146 /
+                                             +0.064 ns            +0.064 ns
+clock pin slew, typical                      135 ps               135 ps
+port skew, clk_core insertion                0.179 ns, 2.21 ns    0.179 ns, 2.21 ns
+utilization                                  55.6%                55.7%
+DRC, LVS                                     0, 12 of 12          0, 12 of 12
+static IR drop                               0.119%               not run (workload)
+equivalence with the synthesised netlist     pass                 fail, ahb_hrdata[0]
+===========================================  ===================  ===================
+
+The worst new path, from sign-off's parasitics of X2 timed by the flow
+(``flow/eco1/new_paths.tcl``): setup +0.258 ns at the slow corner, from
+``g_pipeline[1].u_pipeline.token[7]`` to ``main_real_overflow``, and hold
++0.173 ns at the fast corner on the new synchroniser. No slew, load or fanout
+limit is broken, and the worst register clock slew is 162 ps at the slow
+corner. Scan shift through all 8 chains of the ECO netlist passed (chains of
+507 to 513 registers on ``clk_core`` and 98 on ``clk_fabric``), and the
+four-state reset simulation passed on the patched RTL and on the ECO netlist.
+
+Not checked in X2: the released ECO rounds, the clean rebuild of release 1.0 and
+ECO 1 from one commit, ``signoff --release`` on either configuration, the
+hand-off views of the ECO, power and IR of the ECO. The stage margins and the RC
+correlation belong to the placement, tree and global-route stages, which the ECO
+does not run: release 1.0's figures of run C2 stand for them.
+

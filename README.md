@@ -19,6 +19,38 @@ circulator SRAMs on the north and south edges, the coefficient SRAMs back to bac
 on the centre line, the klystron table on the west, and the TopMetal1 supply
 straps.
 
+## Releases
+
+| release | ID | commit | status |
+|---|---|---|---|
+| 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | not released | ECO built in run X2 (commit 44600c9), SIGNOFF FAIL: one wrong register, see below |
+| 1.0 | 0x5743_0001 | 70f9494 | signed off, run C2 |
+
+Release 1.1 adds a sticky saturation flag (STATUS bit 3) and changes the ID,
+as an engineering change order on release 1.0's routed layout (block
+specification, section 10). Release 1.0's RTL, model and testbench are locked
+and unchanged: the change is the patch set in `eco/`, which `make eco1-src`
+applies to a copy under `build/eco1/src`. On that copy the testbench passes
+every run, with the saturation cases added to the twelve runs, at 100% line and
+branch coverage and 93.3% and 95% of mutants caught (CI). The layout change is
+`flow/eco1/`: a net matcher, an edit, placement, scan and routing stage on
+`7_3_eco.odb`, and fill.
+
+![ECO 1 on release 1.0's layout, run X2, new cells marked](runs/woodruff_cem_eco1.png)
+
+Run X2 built the ECO on run C2's database in the project checkout: 105 cells
+added, no released cell moved, removed or resized, 296 nets rerouted, every
+setup, hold, slew, DRC and LVS figure unchanged or passing. Sign-off failed on
+one register, `ahb_hrdata[0]`, whose new logic was built on a released net that
+matched on 2,048 random patterns but drops the FROZEN term of STATUS
+(equivalence, the RTL comparison and the gate-level runs fail, and power and IR
+could not run). The matcher now draws 16,384 patterns, and the layout has not
+been rebuilt with it. The released ECO rounds stop on the routed edits
+(RSZ-0074), so X2 has none. The clean `make signoff` of both releases from one
+commit, `signoff --release` on each and release 1.1's hand-off views have not
+been run. Each open item stands in `signoff/pending`, and `runs/runs.rst`
+(record 2.14) has the figures.
+
 ## Release 1.0
 
 Release 1.0 is built from commit df5af75 by run C2, one `make signoff RECORD=1`
@@ -105,7 +137,8 @@ make ci
 ```
 
 It runs the sign-off function checks on the RTL (lock, design, bench, coverage and
-mutants) and the datapath clock gate check, then the flow through global
+mutants) and the datapath clock gate check, the same on ECO 1's patched copy
+(`signoff/woodruff_cem_eco1.toml`), then the flow through global
 placement with the floorplan and scan check, its planted-fault test, and
 `signoff run --early` on the placed database. It prints a passed and failed count
 and fails if any part failed. `.ci/run` installs Make, rsync, Python and Icarus
@@ -120,7 +153,7 @@ Verilog from the distribution and runs it with an empty HOME.
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
 | `make eco` | three ECO rounds on sign-off's parasitics of the routed layout, and the final GDS |
 | `make power-sources` | the IR feed points, written into `signoff/woodruff_cem.power.toml` |
-| `make signoff` | layout to GDS through the ECO, every own check, then the full sign-off run compared with `runs/signoff.csv` |
+| `make signoff` | release 1.0's layout to GDS through its ECO rounds, every own check and the full sign-off run compared with `runs/signoff.csv`, then ECO 1 and its sign-off, and release 1.1's hand-off views |
 | `make signoff RECORD=1` | the same, with the sign-off figures written to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of the final database under `build/handoff`, and their checks |
 | `make scan-sim` | shift through all 8 scan chains of a placed or routed netlist |
@@ -131,6 +164,11 @@ Verilog from the distribution and runs it with an empty HOME.
 | `make rc-fit` | the per-layer and via RC fitted again on the last build's nets |
 | `make run-table` | the flow's and sign-off's slack by stage and ECO round |
 | `make image` | layout picture of the placed design |
+| `make eco1-src`, `make eco1-synth` | ECO 1's patched copy under `build/eco1/src`, and its synthesis with the released settings |
+| `make eco1-layout` | ECO 1 on `7_3_eco.odb`: matched edits, placement, scan, clock leaves, incremental route (`8_1` to `8_4`) and fill (`8_5_fill`); the released rounds (`9_1` to `9_3`, not in this target) stop on RSZ-0074 |
+| `make eco1-signoff` | ECO 1's own checks (matcher, scan shift, four-state, gate check) and its sign-off run |
+| `make eco1-match-check` | the net matcher on release 1.0 against itself, and on a netlist with one gate changed, which it must fail |
+| `make eco1-image` | layout picture of the ECO with its new cells marked |
 
 Every own check has a target or a sign-off `[[fault]]` entry that plants a fault
 or reads a bad input and expects it to fail (`check-floorplan-faults`,
