@@ -16,12 +16,7 @@ eco1-layout: $(ECO1_DB).gds
 # Edit list
 # ============================================================================
 
-# Address decodes and similar conditions are rare on random values, so the
-# matcher draws many patterns: with 2,048 a tap in the read data of
-# ahb_hrdata[0] matched on every pattern and was wrong (equivalence found it)
-ECO1_PATTERNS ?= 16384
-
-ECO1_MATCH = python3 flow/eco1/match.py --patterns $(ECO1_PATTERNS) --released $(ECO1_FROM).v --def $(ECO1_FROM).def --liberty $(SLOW_LIB_FILES)
+ECO1_MATCH = python3 flow/eco1/match.py --released $(ECO1_FROM).v --def $(ECO1_FROM).def --liberty $(SLOW_LIB_FILES)
 
 eco1_match_INPUTS   = $(ECO1_FROM).v $(ECO1_RESULTS)/1_synth.v flow/eco1/match.py $(SLOW_LIB_FILES)
 eco1_match_SETTINGS = $(ECO1_MATCH)

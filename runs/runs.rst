@@ -673,8 +673,10 @@ The gate-level simulation of the final netlist then reads FROZEN as 0 after
 power-up in every run, and power and IR, which need the workload's activity,
 could not run. Frozen failed only on its listed exception for fill, which
 matched no change: fill was placed in the same sites, so the exception is
-removed. The matcher now draws 16,384 patterns; the layout has not been rebuilt
-with it. The table compares C2 with X2.
+removed. A matcher run with 16,384 patterns gave the same edit list, so more
+random patterns do not reach the condition. The fix is to copy the fan-in cones
+of changed registers exactly, or to prove each tap, and the layout has not been
+rebuilt. The table compares C2 with X2.
 
 ===========================================  ===================  ===================
 figure                                       C2 (release 1.0)     X2 (ECO 1)

@@ -44,8 +44,9 @@ setup, hold, slew, DRC and LVS figure unchanged or passing. Sign-off failed on
 one register, `ahb_hrdata[0]`, whose new logic was built on a released net that
 matched on 2,048 random patterns but drops the FROZEN term of STATUS
 (equivalence, the RTL comparison and the gate-level runs fail, and power and IR
-could not run). The matcher now draws 16,384 patterns, and the layout has not
-been rebuilt with it. The released ECO rounds stop on the routed edits
+could not run). A matcher run with 16,384 patterns chose the same net, so the
+fix is to copy the changed registers' cones exactly or to prove each tap, and
+the layout has not been rebuilt. The released ECO rounds stop on the routed edits
 (RSZ-0074), so X2 has none. The clean `make signoff` of both releases from one
 commit, `signoff --release` on each and release 1.1's hand-off views have not
 been run. Each open item stands in `signoff/pending`, and `runs/runs.rst`
