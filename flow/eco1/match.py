@@ -608,6 +608,28 @@ for key, reason in sorted(changed.items()):
 if arguments.unchanged and (new_keys or changed):
     fail(f"{len(new_keys)} new and {len(changed)} changed registers where none were expected")
 
+# Random values miss rare conditions of a changed register's own logic, such as
+# one address decode among many, so the cone of each changed register is copied
+# from the patched netlist down to registers and ports and never tapped
+exact = set()
+for key in changed:
+    master, pins = patched.instances[new_registers[key]]
+    stack = [bits[0] for pin, bits in pins.items() if bits and pin in cells[master].inputs and pin != "CLK"]
+    while stack:
+        bit = stack.pop()
+        if bit in exact or bit not in patched.driver:
+            continue
+        instance, pin, index = patched.driver[bit]
+        if instance == "$port":
+            continue
+        master, pins = patched.instances[instance]
+        cell = cells[master]
+        if cell.sequential or pin not in cell.function:
+            continue
+        exact.add(bit)
+        stack.extend(pins[name][0] for name in cell.inputs if pins.get(name))
+print(f"match: {len(exact)} nets in the cones of changed registers are copied, not tapped")
+
 for key, reason in changed.items():
     if reason == "clock":
         fail(f"{key} changed its clock source, which the edit list cannot express")
@@ -755,7 +777,7 @@ def resolve(bit, anchor):
 def match(bit, anchor, any_driver=False):
     value = new.value(bit)
     confirm = new_confirm.value(bit)
-    if (bit in tainted and not any_driver) or not signature_usable(value):
+    if (bit in tainted and not any_driver) or bit in exact or not signature_usable(value):
         return None
     for polarity, wanted, wanted_confirm in ((0, value, confirm), (1, MASK ^ value, MASK ^ confirm)):
         candidates = [candidate for candidate in by_signature.get(wanted, [])
