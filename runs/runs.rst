@@ -340,22 +340,22 @@ ECO with its two extractions 34, sign-off 17.
 The verdict was ``SIGNOFF OPEN woodruff_cem (not signed off): 27 passed; open:
 slack``. The worst paths of each mode and corner:
 
-=====  ======  ===========  ==============================================================
-mode   corner  slack (ns)   worst path
-=====  ======  ===========  ==============================================================
-func   slow    setup -0.131 u_klystron.u_table.read_data[30] to g_product[3].partial_gain_high[14]
-func   slow    hold +0.212  circulator RAM capture read_data[15] to vf_late[14]
-func   typ     setup +3.307 same as the slow corner
-func   typ     hold +0.113  same as the slow corner
-func   fast    setup +4.098 g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
-func   fast    hold +0.058  scan_in[6] to g_pipeline[0] main_result[20]
-shift  slow    setup +7.003 host read data crossing, access_read_data[1] to ahb_hrdata[1]
-shift  slow    hold +0.212  as in func
-shift  typ     setup +7.693 as at the slow corner
-shift  typ     hold +0.113  as in func
-shift  fast    setup +8.074 as at the slow corner
-shift  fast    hold +0.058  as in func
-=====  ======  ===========  ==============================================================
+=====  ======  ============  ==============================================================
+mode   corner  slack (ns)    worst path
+=====  ======  ============  ==============================================================
+func   slow    setup -0.131  u_klystron.u_table.read_data[30] to g_product[3].partial_gain_high[14]
+func   slow    hold +0.212   circulator RAM capture read_data[15] to vf_late[14]
+func   typ     setup +3.307  same as the slow corner
+func   typ     hold +0.113   same as the slow corner
+func   fast    setup +4.098  g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
+func   fast    hold +0.058   scan_in[6] to g_pipeline[0] main_result[20]
+shift  slow    setup +7.003  host read data crossing, access_read_data[1] to ahb_hrdata[1]
+shift  slow    hold +0.212   as in func
+shift  typ     setup +7.693  as at the slow corner
+shift  typ     hold +0.113   as in func
+shift  fast    setup +8.074  as at the slow corner
+shift  fast    hold +0.058   as in func
+=====  ======  ============  ==============================================================
 
 The one failing path ends in an xnor2_1 driving 146 fF with a 1.86 ns slew into
 the product register, which stands far from its cone. Both ECO rounds left it,
@@ -414,22 +414,22 @@ levels, faults, record``. The lock check has nothing to compare beside a clone;
 in the project's own checkout it passed (``signoff run --only lock``). The
 worst paths:
 
-=====  ======  ===========  ==============================================================
-mode   corner  slack (ns)   worst path
-=====  ======  ===========  ==============================================================
-func   slow    setup +0.054 g_pipeline[0] main_result[25] to u_first_unit.imag_real_sum_q[24]
-func   slow    hold +0.212  circulator RAM capture read_data[15] to vf_late[14]
-func   typ     setup +3.332 same as the slow corner
-func   typ     hold +0.113  same as the slow corner
-func   fast    setup +4.098 g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
-func   fast    hold +0.058  scan_in[6] to g_pipeline[0] main_result[20]
-shift  slow    setup +7.003 host read data crossing, access_read_data[1] to ahb_hrdata[1]
-shift  slow    hold +0.212  as in func
-shift  typ     setup +7.693 as at the slow corner
-shift  typ     hold +0.113  as in func
-shift  fast    setup +8.074 as at the slow corner
-shift  fast    hold +0.058  as in func
-=====  ======  ===========  ==============================================================
+=====  ======  ============  ==============================================================
+mode   corner  slack (ns)    worst path
+=====  ======  ============  ==============================================================
+func   slow    setup +0.054  g_pipeline[0] main_result[25] to u_first_unit.imag_real_sum_q[24]
+func   slow    hold +0.212   circulator RAM capture read_data[15] to vf_late[14]
+func   typ     setup +3.332  same as the slow corner
+func   typ     hold +0.113   same as the slow corner
+func   fast    setup +4.098  g_pipeline[1] fwd_i[13] to the port emu1_fwd_i[13]
+func   fast    hold +0.058   scan_in[6] to g_pipeline[0] main_result[20]
+shift  slow    setup +7.003  host read data crossing, access_read_data[1] to ahb_hrdata[1]
+shift  slow    hold +0.212   as in func
+shift  typ     setup +7.693  as at the slow corner
+shift  typ     hold +0.113   as in func
+shift  fast    setup +8.074  as at the slow corner
+shift  fast    hold +0.058   as in func
+=====  ======  ============  ==============================================================
 
 Other figures are those of S1 within their last digit: DRC 0 markers, LVS clean,
 IR drop 0.09% (1.07 mV), power 23.3 mW, clock pin slew 69 ps at the typical
