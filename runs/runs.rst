@@ -386,13 +386,13 @@ must end each chain on a reset register.
 Three variants of a third ECO round were tried on the F3 round-two database,
 each judged by sign-off's timing checks:
 
-=======================================  ================  ==============
-third round                              setup, slow       other checks
-=======================================  ================  ==============
+=======================================  =================  ==============
+third round                              setup, slow        other checks
+=======================================  =================  ==============
 full round, as the first two             -0.545 ns, 5 ends  pass
 full round, setup by sizing only         -0.545 ns, 5 ends  pass
-resizing for setup and hold repair only  pass              pass
-=======================================  ================  ==============
+resizing for setup and hold repair only  pass               pass
+=======================================  =================  ==============
 
 In both full rounds the margin-driven slew and load repair rebuffered the net
 behind the failing path's source register (a buf_2 became a buf_4 driving a new
