@@ -241,7 +241,7 @@ fix and the test or run that covers it.
      - Each overflow is registered beside its result on the same clock, the
        event is formed one cycle later and that cycle is in the stated bound
        (specification 10.2). The ECO rounds repair setup too.
-     - run X2: worst new path +0.258 ns setup at the slow corner
+     - run X3: worst new path +0.247 ns setup at the slow corner
        (``token[7]`` to ``main_real_overflow``); sign-off setup passed
    * - E3
      - A STATUS read in the first cycle after a fabric reset returns 0 with
@@ -258,7 +258,7 @@ fix and the test or run that covers it.
      - Each kept result is clipped alone in each pipeline, and an unused
        combine slot is clipped with the flag staying 0.
      - bench ``extremes``; mutants 28 of 30 and 19 of 20, no survivor in
-       the new logic (CI, run X2)
+       the new logic (CI, runs X2 and X3)
    * - E5
      - Upsizing a driver whose load grew, or a hold buffer legalised beside
        its driver, moves a released cell.
@@ -266,4 +266,5 @@ fix and the test or run that covers it.
      - Every released instance is fixed and kept from resizing before
        repair, so only new cells are placed and legalised (specification
        10.5).
-     - run X2: frozen placement kept, 0 released cells moved or removed
+     - runs X2 and X3: frozen placement kept, 0 released cells moved,
+       removed or resized

@@ -720,10 +720,10 @@ STATUS[3]   reads 0              SATURATED, sticky, cleared by a DROPS
 The ECO adds 16 scan registers on ``clk_core`` and 2 on ``clk_fabric``. Each is
 stitched ahead of a register of its own clock near it, so the chain count stays
 8 and each chain still ends on the same register with reset. The table gives the
-chain lengths and the shift simulation of the ECO's netlist in run X2.
+chain lengths and the shift simulation of the ECO's netlist in runs X2 and X3.
 
 =====  ==============  =============  =============  ===================
-chain  clock           release 1.0    release 1.1    shift, run X2
+chain  clock           release 1.0    release 1.1    shift, run X3 
 =====  ==============  =============  =============  ===================
 0      ``clk_core``    507            507            3,044 bits, 0 wrong
 1      ``clk_core``    508            513            3,080 bits, 0 wrong
@@ -741,22 +741,23 @@ Loading the longest chain takes 513 shift cycles, 20.52 us, in release 1.1.
 -----------------------
 
 The table gives each integration figure of release 1.0 (run C2) that the ECO
-changed, as sign-off measured it on the ECO's layout in run X2. Figures not in
+changed, as sign-off measured it on the ECO's layout in run X3. Figures not in
 the table are unchanged.
 
 ==============================  ===================  ===================
-figure                          run C2 (1.0)         run X2 (ECO 1)
+figure                          run C2 (1.0)         run X3 (ECO 1)
 ==============================  ===================  ===================
 registers on ``clk_core``       3,555                3,571
 registers on ``clk_fabric``     96                   98
-standard-cell area              785,546 um2          787,457 um2
+standard-cell area              785,546 um2          787,774 um2
 utilization                     55.6%                55.7%
-setup WNS, shift, slow corner   +6.935 ns            +6.735 ns
+setup WNS, shift, slow corner   +6.935 ns            +6.792 ns
+power on the workload           23.6 mW              23.7 mW
 hold WNS, typical corner        +0.147 ns            +0.146 ns
 ==============================  ===================  ===================
 
 Setup and hold at the slow and fast corners, clock pin slew, port skew and
-insertion delay are equal in both runs. Run X2 is not a release: its netlist
-fails equivalence on ``ahb_hrdata[0]``, its power and IR drop were not measured,
-and its hand-off views were not built. The views of section 11 are those of
+insertion delay are within 2 ps in both runs. Run X3 is not a release: it ran
+without the released ECO rounds and not from a clean checkout, and its hand-off
+views were not built. The views of section 11 are those of
 release 1.0 until release 1.1 is signed off.

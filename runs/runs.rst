@@ -43,10 +43,11 @@ C1      890484d  routed, sign-off    +0.106 ns  0        +0.021  0         n/a  
 C1      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
 C2      df5af75  three ECO rounds    +0.106 ns  0        +0.064  0         0      785,546     55.6%
 X2      44600c9  ECO 1, no rounds    +0.106 ns  0        +0.064  0         0      787,457     55.7%
+X3      416fa49  ECO 1, no rounds    +0.106 ns  0        +0.064  0         0      787,774     55.7%
 ======  =======  ==================  =========  =======  ======  ========  =====  ==========  ======
 
 Rows E1, F3 after the ECO, S1, S2, T1 after routing and C1 and C2 after routing
-are sign-off's figures, as is X2, ECO 1 on C2's database. C1's last row is its clone continued at commit df5af75
+are sign-off's figures, as are X2 and X3, ECO 1 on C2's database. C1's last row is its clone continued at commit df5af75
 after make stopped it (record 2.12). S1 is the clean-checkout
 ``make signoff``, whose DRC column is KLayout's deck. P3 is the clean-checkout CI
 run at 4 threads, F1 the full pass at 8 threads on
@@ -711,4 +712,59 @@ ECO 1 from one commit, ``signoff --release`` on either configuration, the
 hand-off views of the ECO, power and IR of the ECO. The stage margins and the RC
 correlation belong to the placement, tree and global-route stages, which the ECO
 does not run: release 1.0's figures of run C2 stand for them.
+
+2.15 X3, ECO 1 with the changed registers' cones copied
+-------------------------------------------------------
+
+X3 repeated X2 at commit 416fa49, in which the matcher copies the whole
+combinational fan-in of each changed register from the resynthesised netlist
+instead of tapping released nets inside it. The edit list grew to 123 copied
+cells and 95 taps, and the edit stage created 141 cells and routed 288 nets (15
+minutes at 8 threads). The released ECO rounds were not run (RSZ-0074, record
+2.14), and the routed edits were filled and signed off (``-j 12``). The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL woodruff_cem_eco1 (not signed off): 26 passed; failed: gatesim,
+   equiv, rtl, power, ir, record; not applicable: rebuilt, levels
+
+Equivalence with the resynthesised patch, the RTL comparison, the gate-level
+runs of the synthesised and final netlists, power and IR passed every item of
+their own. Each of them still reads FAIL in this run, because its pending row
+from X2 was still listed and sign-off fails a row under which nothing fails; the
+rows are removed. Record failed because ``runs/signoff.csv`` has no row for the
+ECO, which the release run is to write. Frozen (pins, pin order, outline,
+placement), goals (141 cells added against 200, 0 moved), faults, DRC and LVS
+passed. The table compares C2 with X3.
+
+===========================================  ===================  ===================
+figure                                       C2 (release 1.0)     X3 (ECO 1)
+===========================================  ===================  ===================
+cells added, removed, resized, moved         none                 141, 0, 0, 0
+nets rerouted                                none                 360
+setup WNS, func slow / typical / fast        +0.106 / +3.423 /    +0.108 / +3.424 /
+                                             +4.057 ns            +4.057 ns
+setup WNS, shift slow                        +6.935 ns            +6.792 ns
+setup TNS                                    0                    0
+hold WNS, slow / typical / fast              +0.246 / +0.147 /    +0.245 / +0.146 /
+                                             +0.064 ns            +0.065 ns
+clock pin slew, typical                      135 ps               135 ps
+port skew, clk_core insertion                0.179 ns, 2.21 ns    0.179 ns, 2.21 ns
+utilization                                  55.6%                55.7%
+DRC, LVS                                     0, 12 of 12          0, 12 of 12
+static IR drop                               0.119% (1.43 mV)     0.119% (1.43 mV)
+power on the workload                        23.6 mW              23.7 mW
+===========================================  ===================  ===================
+
+The worst new path, from sign-off's parasitics of X3 timed by the flow: setup
++0.247 ns at the slow corner, from ``g_pipeline[1].u_pipeline.token[7]`` to
+``main_real_overflow``, and hold +0.176 ns at the fast corner on the new
+synchroniser. No slew, load or fanout limit is broken, and the worst register
+clock slew is 162 ps at the slow corner. Scan shift through all 8 chains and the
+four-state reset simulation of the patched RTL and of the ECO netlist passed.
+
+Not checked in X3: the released ECO rounds, the clean rebuild of release 1.0 and
+ECO 1 from one commit, ``signoff --release`` and the hand-off views of release
+1.1. The stage margins and the RC correlation do not apply to the ECO, and run
+C2's figures stand for them.
 

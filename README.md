@@ -23,7 +23,7 @@ straps.
 
 | release | ID | commit | status |
 |---|---|---|---|
-| 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | not released | ECO built in run X2 (commit 44600c9), SIGNOFF FAIL: one wrong register, see below |
+| 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | not released | ECO built in run X3 (commit 416fa49) on release 1.0's database; every check passed its own items but record (no recorded row), without the released ECO rounds and without a clean run, see below |
 | 1.0 | 0x5743_0001 | 70f9494 | signed off, run C2 |
 
 Release 1.1 adds a sticky saturation flag (STATUS bit 3) and changes the ID,
@@ -36,7 +36,7 @@ branch coverage and 93.3% and 95% of mutants caught (CI). The layout change is
 `flow/eco1/`: a net matcher, an edit, placement, scan and routing stage on
 `7_3_eco.odb`, and fill.
 
-![ECO 1 on release 1.0's layout, run X2, new cells marked](runs/woodruff_cem_eco1.png)
+![ECO 1 on release 1.0's layout, run X3, new cells marked](runs/woodruff_cem_eco1.png)
 
 Run X2 built the ECO on run C2's database in the project checkout: 105 cells
 added, no released cell moved, removed or resized, 296 nets rerouted, every
@@ -44,13 +44,15 @@ setup, hold, slew, DRC and LVS figure unchanged or passing. Sign-off failed on
 one register, `ahb_hrdata[0]`, whose new logic was built on a released net that
 matched on 2,048 random patterns but drops the FROZEN term of STATUS
 (equivalence, the RTL comparison and the gate-level runs fail, and power and IR
-could not run). A matcher run with 16,384 patterns chose the same net, so the
-fix is to copy the changed registers' cones exactly or to prove each tap, and
-the layout has not been rebuilt. The released ECO rounds stop on the routed edits
+could not run). A matcher run with 16,384 patterns chose the same net. Run X3
+(commit 416fa49) copies the whole fan-in of each changed register from the
+resynthesised netlist: 147 cells added, none moved, and equivalence, the RTL
+comparison, the gate-level runs, power and IR then passed every item (their
+stale pending rows from X2 made them read FAIL, and are removed). The released ECO rounds stop on the routed edits
 (RSZ-0074), so X2 has none. The clean `make signoff` of both releases from one
 commit, `signoff --release` on each and release 1.1's hand-off views have not
 been run. Each open item stands in `signoff/pending`, and `runs/runs.rst`
-(record 2.14) has the figures.
+(records 2.14 and 2.15) has the figures.
 
 ## Release 1.0
 
