@@ -710,8 +710,13 @@ The layout change is a script on the released routed layout:
    register without reset, and the chain count stays 8.
 4. Each new clock pin joins a leaf net of its own clock that has room below the
    fanout and clock slew limits.
-5. The changed nets are routed incrementally, and the released ECO rounds repair
-   setup, hold and slew.
+5. The changed nets are routed incrementally. The released last ECO round then
+   repairs setup by resizing and repairs hold, on the parasitics that sign-off
+   extracts from the routed edits. The released full round, which also repairs
+   slew and load, stops with RSZ-0074 in its second repair_design on a released
+   net that the ECO does not touch, as it does in a fourth full round on
+   release 1.0's own database. Slew and load of the ECO are judged by sign-off's
+   electrical check.
 
 Release 1.1 is signed off with its own configuration, which holds the same
 limits as the block and checks that no released cell has moved, and that the

@@ -63,7 +63,7 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_DESIGN) $(PLATFORM_DIR)/settings.tcl $(STAMPS)
 
 # The layout rules are in eco1_layout.mk. The placement and tree stages do
 # not run in the ECO, so their stage margins stay release 1.0's.
-ECO1_STAGE       ?= 8_5_fill
+ECO1_STAGE       ?= 9_1_eco
 ECO1_DB          := $(ECO1_RESULTS)/$(ECO1_STAGE)
 ECO1_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/eco1
 ECO1_OWN_CHECKS  := eco1-match-check eco1-scan-sim eco1-xcheck eco1-gate-check

@@ -60,11 +60,18 @@ $(ECO1_RESULTS)/8_4_route.odb: $(ECO1_EDITS) $(STAMPS)/eco1_layout.md5
 	$(call run_stage,eco1/layout,8_4_route)
 
 # ============================================================================
-# Repair rounds on sign-off parasitics
+# Repair round on sign-off parasitics
 # ============================================================================
 
-# The released rounds run unchanged on the ECO's databases, each on the
-# parasitics that sign-off extracted from the database before it
+# The released round runs unchanged on the ECO's database, on the parasitics
+# that sign-off extracted from the routed edits. It is the released last
+# round, which resizes for setup and repairs hold. The released full round,
+# which also repairs slew and load, stops in its second repair_design with
+# RSZ-0074 on a released net that the ECO does not touch (_024747_, a tree
+# built from the database's global routes reaches 1 of its 4 loads). It
+# stops alike in a fourth full round on release 1.0's own 7_3_eco.odb, so
+# the stop comes from the released database's routes, not from the edits.
+# Sign-off's electrical check judges slew and load on the ECO's layout.
 ECO1_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco1_$(1)/parasitics
 
 $(call ECO1_PARASITICS,%)/.done: $(ECO1_RESULTS)/%.odb $(ECO1_DESIGN) $(STAMPS)/eco1_parasitics_%.md5
@@ -89,21 +96,19 @@ $(ECO1_RESULTS)/$(2).odb: $(ECO1_RESULTS)/$(1).odb $(call ECO1_PARASITICS,$(1))/
 	$$(call run_stage,eco,$(2))
 endef
 
-$(eval $(call eco1_round,8_4_route,9_1_eco,full))
-$(eval $(call eco1_round,9_1_eco,9_2_eco,full))
-$(eval $(call eco1_round,9_2_eco,9_3_eco,timing))
+$(eval $(call eco1_round,8_4_route,9_1_eco,timing))
 
 # ============================================================================
 # Views
 # ============================================================================
 
-# The last round writes the netlist and DEF beside its database
-$(ECO1_RESULTS)/9_3_eco.v $(ECO1_RESULTS)/9_3_eco.def: $(ECO1_RESULTS)/9_3_eco.odb
+# The round writes the filled database, its netlist and its DEF
+$(ECO1_RESULTS)/9_1_eco.v $(ECO1_RESULTS)/9_1_eco.def: $(ECO1_RESULTS)/9_1_eco.odb
 
-$(ECO1_RESULTS)/9_3_eco.gds: private RESULTS = $(ECO1_RESULTS)
-$(ECO1_RESULTS)/9_3_eco.gds: private LOGS = $(ECO1_LOGS)
-$(ECO1_RESULTS)/9_3_eco.gds: $(ECO1_RESULTS)/9_3_eco.odb $(GDS_LYT)
-	$(call stream_gds,9_3_eco)
+$(ECO1_RESULTS)/9_1_eco.gds: private RESULTS = $(ECO1_RESULTS)
+$(ECO1_RESULTS)/9_1_eco.gds: private LOGS = $(ECO1_LOGS)
+$(ECO1_RESULTS)/9_1_eco.gds: $(ECO1_RESULTS)/9_1_eco.odb $(GDS_LYT)
+	$(call stream_gds,9_1_eco)
 
 # ============================================================================
 # New paths
@@ -111,35 +116,14 @@ $(ECO1_RESULTS)/9_3_eco.gds: $(ECO1_RESULTS)/9_3_eco.odb $(GDS_LYT)
 
 .PHONY: eco1-new-paths
 
-eco1_parasitics_9_3_eco_INPUTS = $(ECO1_RESULTS)/9_3_eco.odb
+eco1_parasitics_9_1_eco_INPUTS = $(ECO1_RESULTS)/9_1_eco.odb
 
 # Setup and hold of the paths into and out of the new and reconnected
-# registers, on the last round's extraction
+# registers, on the extraction of the ECO's last database
 eco1-new-paths: private RESULTS = $(ECO1_RESULTS)
 eco1-new-paths: private REPORTS = $(ECO1_REPORTS)
-eco1-new-paths: private export ECO1_STAGE = 9_3_eco
-eco1-new-paths: private export ECO1_PARASITICS = $(call ECO1_PARASITICS,9_3_eco)
+eco1-new-paths: private export ECO1_STAGE = 9_1_eco
+eco1-new-paths: private export ECO1_PARASITICS = $(call ECO1_PARASITICS,9_1_eco)
 eco1-new-paths: private export ECO1_EDIT_LIST = $(ECO1_EDITS)
-eco1-new-paths: $(call ECO1_PARASITICS,9_3_eco)/.done
+eco1-new-paths: $(call ECO1_PARASITICS,9_1_eco)/.done
 	set -o pipefail; $(OPENROAD) flow/eco1/new_paths.tcl 2>&1 | tee $(ECO1_LOGS)/new_paths.log | grep -vE '^(\[|OpenROAD|Features|This program|Components)'
-
-# ============================================================================
-# Fill without the repair rounds
-# ============================================================================
-
-# The first repair round stops on the routed incremental database (RSZ-0074,
-# a released net whose global route reaches one of its four pins), so the
-# routed edits are filled and streamed as they are.
-eco1_fill_INPUTS = $(ECO1_RESULTS)/8_4_route.odb flow/eco1/fill.tcl $(STAGE_TCL)
-
-$(ECO1_RESULTS)/8_5_fill.odb: private RESULTS = $(ECO1_RESULTS)
-$(ECO1_RESULTS)/8_5_fill.odb: private LOGS = $(ECO1_LOGS)
-$(ECO1_RESULTS)/8_5_fill.odb: $(ECO1_RESULTS)/8_4_route.odb $(STAMPS)/eco1_fill.md5
-	$(call run_stage,eco1/fill,8_5_fill)
-
-$(ECO1_RESULTS)/8_5_fill.v $(ECO1_RESULTS)/8_5_fill.def: $(ECO1_RESULTS)/8_5_fill.odb
-
-$(ECO1_RESULTS)/8_5_fill.gds: private RESULTS = $(ECO1_RESULTS)
-$(ECO1_RESULTS)/8_5_fill.gds: private LOGS = $(ECO1_LOGS)
-$(ECO1_RESULTS)/8_5_fill.gds: $(ECO1_RESULTS)/8_5_fill.odb $(GDS_LYT)
-	$(call stream_gds,8_5_fill)

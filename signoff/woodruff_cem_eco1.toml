@@ -6,7 +6,7 @@ include = ["signoff/woodruff_cem_eco1.limits.toml", "signoff/woodruff_cem.power.
 design  = "build/eco1/src/design.json"
 
 [vars]
-stage = "8_5_fill"
+stage = "9_1_eco"
 
 # The equivalence proof compares the ECO netlist with the patched RTL resynthesised
 [files]

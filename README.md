@@ -168,7 +168,7 @@ Verilog from the distribution and runs it with an empty HOME.
 | `make run-table` | the flow's and sign-off's slack by stage and ECO round |
 | `make image` | layout picture of the placed design |
 | `make eco1-src`, `make eco1-synth` | ECO 1's patched copy under `build/eco1/src`, and its synthesis with the released settings |
-| `make eco1-layout` | ECO 1 on `7_3_eco.odb`: matched edits, placement, scan, clock leaves, incremental route (`8_1` to `8_4`) and fill (`8_5_fill`); the released rounds (`9_1` to `9_3`, not in this target) stop on RSZ-0074 |
+| `make eco1-layout` | ECO 1 on `7_3_eco.odb`: matched edits, placement, scan, clock leaves, incremental route (`8_1` to `8_4`), then the released last ECO round (setup by resizing, hold) with fill (`9_1_eco`) |
 | `make eco1-signoff` | ECO 1's own checks (matcher, scan shift, four-state, gate check) and its sign-off run |
 | `make eco1-match-check` | the net matcher on release 1.0 against itself, and on a netlist with one gate changed, which it must fail |
 | `make eco1-image` | layout picture of the ECO with its new cells marked |
