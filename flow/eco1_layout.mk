@@ -72,13 +72,16 @@ $(ECO1_RESULTS)/8_4_route.odb: $(ECO1_EDITS) $(STAMPS)/eco1_layout.md5
 # stops alike in a fourth full round on release 1.0's own 7_3_eco.odb, so
 # the stop comes from the released database's routes, not from the edits.
 # Sign-off's electrical check judges slew and load on the ECO's layout.
-ECO1_PARASITICS = $(PROJECT_ROOT)/build/signoff/eco1_$(1)/parasitics
+# Folder of sign-off's extraction of a stage. Its name differs from the
+# environment names that the stages read: a target variable that calls a
+# function of its own name recurses without end, and make stops on it.
+ECO1_EXTRACTION = $(PROJECT_ROOT)/build/signoff/eco1_$(1)/parasitics
 
-$(call ECO1_PARASITICS,%)/.done: $(ECO1_RESULTS)/%.odb $(ECO1_DESIGN) $(STAMPS)/eco1_parasitics_%.md5
+$(call ECO1_EXTRACTION,%)/.done: $(ECO1_RESULTS)/%.odb $(ECO1_DESIGN) $(STAMPS)/eco1_parasitics_%.md5
 	@rm -f $@
 	@mkdir -p $(ECO1_LOGS)
 	set -o pipefail; signoff run signoff/woodruff_cem_eco1.toml --only parasitics -D stage=$* \
-	  --out $(dir $(call ECO1_PARASITICS,$*)) 2>&1 | tee $(ECO1_LOGS)/eco1_parasitics_$*.log | tail -n 3
+	  --out $(dir $(call ECO1_EXTRACTION,$*)) 2>&1 | tee $(ECO1_LOGS)/eco1_parasitics_$*.log | tail -n 3
 	@grep -q '^PASS  parasitics' $(ECO1_LOGS)/eco1_parasitics_$*.log
 	@touch $@
 
@@ -91,8 +94,8 @@ $(ECO1_RESULTS)/$(2).odb: private REPORTS = $(ECO1_REPORTS)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_FROM = $(1)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_TO = $(2)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_KIND = $(3)
-$(ECO1_RESULTS)/$(2).odb: private export ECO_PARASITICS = $(call ECO1_PARASITICS,$(1))
-$(ECO1_RESULTS)/$(2).odb: $(ECO1_RESULTS)/$(1).odb $(call ECO1_PARASITICS,$(1))/.done $(STAMPS)/eco.md5
+$(ECO1_RESULTS)/$(2).odb: private export ECO_PARASITICS = $(call ECO1_EXTRACTION,$(1))
+$(ECO1_RESULTS)/$(2).odb: $(ECO1_RESULTS)/$(1).odb $(call ECO1_EXTRACTION,$(1))/.done $(STAMPS)/eco.md5
 	$$(call run_stage,eco,$(2))
 endef
 
@@ -123,7 +126,7 @@ eco1_parasitics_9_1_eco_INPUTS = $(ECO1_RESULTS)/9_1_eco.odb
 eco1-new-paths: private RESULTS = $(ECO1_RESULTS)
 eco1-new-paths: private REPORTS = $(ECO1_REPORTS)
 eco1-new-paths: private export ECO1_STAGE = 9_1_eco
-eco1-new-paths: private export ECO1_PARASITICS = $(call ECO1_PARASITICS,9_1_eco)
+eco1-new-paths: private export ECO1_PARASITICS = $(call ECO1_EXTRACTION,9_1_eco)
 eco1-new-paths: private export ECO1_EDIT_LIST = $(ECO1_EDITS)
-eco1-new-paths: $(call ECO1_PARASITICS,9_1_eco)/.done
+eco1-new-paths: $(call ECO1_EXTRACTION,9_1_eco)/.done
 	set -o pipefail; $(OPENROAD) flow/eco1/new_paths.tcl 2>&1 | tee $(ECO1_LOGS)/new_paths.log | grep -vE '^(\[|OpenROAD|Features|This program|Components)'

@@ -768,3 +768,60 @@ ECO 1 from one commit, ``signoff --release`` and the hand-off views of release
 1.1. The stage margins and the RC correlation do not apply to the ECO, and run
 C2's figures stand for them.
 
+
+2.16 R1, clean run of both releases at commit 37d9f4e
+-----------------------------------------------------
+
+R1 is ``make signoff ECO1_RECORD=1`` on a fresh clone of commit 37d9f4e with an
+empty HOME at 8 threads, on a machine with no earlier build: release 1.0 from
+synthesis to GDS through its three ECO rounds (about 60 minutes), its own checks
+and its sign-off run compared with ``runs/signoff.csv``, ECO 1's layout beside
+them, ECO 1's own checks and sign-off, and the hand-off views of the ECO's
+database. The clone stood beside the locked files, so lock was judged. The
+verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS woodruff_cem: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS woodruff_cem_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Release 1.0's record compared 18 of 18 figures unchanged (setup +0.106 ns,
+hold +0.064 ns, 23.6 mW), so the locked files rebuild release 1.0. ECO 1's layout
+(edits, placement, scan and incremental route, 16 minutes) gave the figures of
+X3 to the last digit: 141 cells added (goal 200), 0 moved, removed or resized,
+360 nets rerouted, setup WNS +0.108 ns and hold WNS +0.065 ns. Its first
+released full round stopped as in X2:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_119116_/Y'
+   and net '_024747_' at grid (1386000, 298800): found route to 1 pins, expected 4
+
+so the ECO was signed off on the filled edits (``8_5_fill``), and the new-path
+report, which named the last of the three rounds, failed for want of its
+database. ``make signoff`` exited 1 for these two, with both verdicts PASS and
+``check_views.py`` passing every hand-off view of the ECO's database.
+
+Four probes at 4 threads on R1's databases, outside the flow, found the cause
+of the stop:
+
+==================================================  ===============================
+round                                               result
+==================================================  ===============================
+full, on ECO 1's ``8_4_route``                      RSZ-0074 on ``_024747_``
+full, on release 1.0's own ``7_3_eco.odb``          RSZ-0074 on ``_024747_``
+full, ECO 1, released nets without a new cell       RSZ-0074 on ``net10188``
+dont_touch                                          (8 pins, one of them new)
+full, ECO 1, slew and load margins 0                RSZ-0074 on ``_024747_``
+full, ECO 1, every global-route guide removed       RSZ-0074 on ``_024747_``
+last-round kind (setup by resizing, hold)           clean: no violation, router 0
+                                                    violations, 269 s
+==================================================  ===============================
+
+The stop is in the full round's second repair_design, after setup and hold
+repair found nothing, and it comes as well on release 1.0's own database, on a
+net that the ECO does not touch: it is not caused by the edits. The net, its
+driver (``sg13g2_a21oi_2``) and its nine guides are the same in ``6_final`` and
+``7_3_eco``; why the tree built from them reaches one load was not found. Commit
+7f92e11 therefore runs the released last round on the routed
+edits, which ends the ECO at ``9_1_eco``, and points the new-path report at it.
