@@ -231,7 +231,7 @@ fix and the test or run that covers it.
      - Every saturation, the klystron's included, is qualified by the load of
        the register that keeps the result (specification 10.1).
      - bench ``clears`` and the reset runs; planted fault
-       ``klystron_unqualified`` fails ``bench``
+       ``klystron_unqualified`` fails ``bench`` (run R2, faults 1 of 1)
    * - E2
      - The overflow logic, an AND with the load strobe, an OR over the units
        and a wire to an ungated leaf would take about 0.5 ns from a combine
@@ -240,16 +240,16 @@ fix and the test or run that covers it.
      - high
      - Each overflow is registered beside its result on the same clock, the
        event is formed one cycle later and that cycle is in the stated bound
-       (specification 10.2). The ECO rounds repair setup too.
-     - run X3: worst new path +0.247 ns setup at the slow corner
-       (``token[7]`` to ``main_real_overflow``); sign-off setup passed
+       (specification 10.2). The released last ECO round repairs setup too.
+     - run R2: worst new path +0.247 ns setup at the slow corner
+       (``token[7]`` to ``main_real_overflow``); sign-off setup +0.108 ns
    * - E3
      - A STATUS read in the first cycle after a fabric reset returns 0 with
        the core's flag set, and the next read returns 1.
      - medium
      - The two-cycle window is stated for OVERRUN and SATURATED
        (specification 10.3, interface specification 3.1).
-     - bench ``reset_fabric``
+     - bench ``reset_fabric`` (run R2, bench 16 of 16)
    * - E4
      - Clipping only the state, one coupler output and K, in one pipeline,
        leaves the other pipeline's event and the units that load v_f, v_r, the
@@ -258,7 +258,7 @@ fix and the test or run that covers it.
      - Each kept result is clipped alone in each pipeline, and an unused
        combine slot is clipped with the flag staying 0.
      - bench ``extremes``; mutants 28 of 30 and 19 of 20, no survivor in
-       the new logic (CI, runs X2 and X3)
+       the new logic (CI, runs X2, X3 and R2)
    * - E5
      - Upsizing a driver whose load grew, or a hold buffer legalised beside
        its driver, moves a released cell.
@@ -266,5 +266,6 @@ fix and the test or run that covers it.
      - Every released instance is fixed and kept from resizing before
        repair, so only new cells are placed and legalised (specification
        10.5).
-     - runs X2 and X3: frozen placement kept, 0 released cells moved,
-       removed or resized
+     - run R2: frozen 4 of 4 (pins, pin order, outline, placement), goals
+       ``cells_moved`` 0; 0 released cells moved, removed or resized, also
+       after the released last round (runs X2 and X3 alike)

@@ -720,10 +720,10 @@ STATUS[3]   reads 0              SATURATED, sticky, cleared by a DROPS
 The ECO adds 16 scan registers on ``clk_core`` and 2 on ``clk_fabric``. Each is
 stitched ahead of a register of its own clock near it, so the chain count stays
 8 and each chain still ends on the same register with reset. The table gives the
-chain lengths and the shift simulation of the ECO's netlist in runs X2 and X3.
+chain lengths and the shift simulation of the ECO's netlist in run R2 (release run of 1.1).
 
 =====  ==============  =============  =============  ===================
-chain  clock           release 1.0    release 1.1    shift, run X3 
+chain  clock           release 1.0    release 1.1    shift, run R2 
 =====  ==============  =============  =============  ===================
 0      ``clk_core``    507            507            3,044 bits, 0 wrong
 1      ``clk_core``    508            513            3,080 bits, 0 wrong
@@ -741,11 +741,11 @@ Loading the longest chain takes 513 shift cycles, 20.52 us, in release 1.1.
 -----------------------
 
 The table gives each integration figure of release 1.0 (run C2) that the ECO
-changed, as sign-off measured it on the ECO's layout in run X3. Figures not in
+changed, as sign-off measured it on the ECO's layout in run R2. Figures not in
 the table are unchanged.
 
 ==============================  ===================  ===================
-figure                          run C2 (1.0)         run X3 (ECO 1)
+figure                          run C2 (1.0)         run R2 (ECO 1)  
 ==============================  ===================  ===================
 registers on ``clk_core``       3,555                3,571
 registers on ``clk_fabric``     96                   98
@@ -757,7 +757,8 @@ hold WNS, typical corner        +0.147 ns            +0.146 ns
 ==============================  ===================  ===================
 
 Setup and hold at the slow and fast corners, clock pin slew, port skew and
-insertion delay are within 2 ps in both runs. Run X3 is not a release: it ran
-without the released ECO rounds and not from a clean checkout, and its hand-off
-views were not built. The views of section 11 are those of
-release 1.0 until release 1.1 is signed off.
+insertion delay are within 2 ps in both runs. Run R2 rebuilt release 1.0 with
+every figure of C2 unchanged, and built the hand-off views of section 11 from
+release 1.1's database: the abstract is written again with release 1.0's
+pins, outline and obstructed layers, and the GDS, netlists, parasitics, timing
+models and constraints are release 1.1's.

@@ -12,19 +12,21 @@ cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
 flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
 
-![Routed layout, run C2](runs/woodruff_cem_routed.png)
+![ECO 1 on release 1.0's layout, run R2, new cells marked](runs/woodruff_cem_eco1.png)
 
-The picture shows the release layout of run C2 after the ECO: the waveguide and
-circulator SRAMs on the north and south edges, the coefficient SRAMs back to back
-on the centre line, the klystron table on the west, and the TopMetal1 supply
-straps.
+The picture shows release 1.1: the layout of release 1.0 with the cells of
+ECO 1 marked. The waveguide and circulator SRAMs stand on the north and south
+edges, the coefficient SRAMs back to back on the centre line and the klystron
+table on the west, under the TopMetal1 supply straps.
 
 ## Releases
 
 | release | ID | commit | status |
 |---|---|---|---|
-| 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | not released | ECO built in run X3 (commit 416fa49) on release 1.0's database; every check passed its own items but record (no recorded row), without the released ECO rounds and without a clean run, see below |
-| 1.0 | 0x5743_0001 | 70f9494 | signed off, run C2 |
+| 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | 7f92e11 | signed off, run R2; its record and the fix of the new-path report rule (8d754db) landed after it |
+| 1.0 | 0x5743_0001 | 70f9494 | signed off, run C2; rebuilt unchanged in run R2 |
+
+## Release 1.1
 
 Release 1.1 adds a sticky saturation flag (STATUS bit 3) and changes the ID,
 as an engineering change order on release 1.0's routed layout (block
@@ -32,29 +34,54 @@ specification, section 10). Release 1.0's RTL, model and testbench are locked
 and unchanged: the change is the patch set in `eco/`, which `make eco1-src`
 applies to a copy under `build/eco1/src`. On that copy the testbench passes
 every run, with the saturation cases added to the twelve runs, at 100% line and
-branch coverage and 93.3% and 95% of mutants caught (CI). The layout change is
-`flow/eco1/`: a net matcher, an edit, placement, scan and routing stage on
-`7_3_eco.odb`, and fill.
+branch coverage and 93.3% and 95% of mutants caught. The layout change is
+`flow/eco1/`: a net matcher that copies the cones of new and changed registers
+from the resynthesised patch, then edits, placement, scan and incremental
+routing on `7_3_eco.odb` (`8_1` to `8_4`), then the released last ECO round
+with fill (`9_1_eco`), signed off by `signoff/woodruff_cem_eco1.toml`.
 
-![ECO 1 on release 1.0's layout, run X3, new cells marked](runs/woodruff_cem_eco1.png)
+Run R2 is one `make signoff ECO1_RECORD=1` on a fresh clone of commit 7f92e11
+with an empty HOME at 8 threads, beside the locked files. It rebuilt release 1.0
+from synthesis and compared it with its record (18 of 18 figures unchanged),
+then built ECO 1 on that database, ran every own check on both layouts and
+built the hand-off views from the ECO's database. Both configurations ended
+**SIGNOFF PASS**:
 
-Run X2 built the ECO on run C2's database in the project checkout: 105 cells
-added, no released cell moved, removed or resized, 296 nets rerouted, every
-setup, hold, slew, DRC and LVS figure unchanged or passing. Sign-off failed on
-one register, `ahb_hrdata[0]`, whose new logic was built on a released net that
-matched on 2,048 random patterns but drops the FROZEN term of STATUS
-(equivalence, the RTL comparison and the gate-level runs fail, and power and IR
-could not run). A matcher run with 16,384 patterns chose the same net. Run X3
-(commit 416fa49) copies the whole fan-in of each changed register from the
-resynthesised netlist: 147 cells added, none moved, and equivalence, the RTL
-comparison, the gate-level runs, power and IR then passed every item (their
-stale pending rows from X2 made them read FAIL, and are removed). The released ECO rounds stop on the routed edits
-(RSZ-0074), so X2 has none. The clean `make signoff` of both releases from one
-commit, `signoff --release` on each and release 1.1's hand-off views have not
-been run. Each open item stands in `signoff/pending`, and `runs/runs.rst`
-(records 2.14 and 2.15) has the figures.
+```
+SIGNOFF PASS woodruff_cem: 31 passed; not applicable: frozen, rebuilt, levels
+SIGNOFF PASS woodruff_cem_eco1: 31 passed; not applicable: rebuilt, levels, record
+```
+
+`signoff run --release` on R2's build then passed on both, each comparing
+every figure with `runs/signoff.csv` (18 of 18):
+
+```
+SIGNOFF PASS woodruff_cem: 31 passed; not applicable: frozen, rebuilt, levels
+SIGNOFF PASS woodruff_cem_eco1: 32 passed; not applicable: rebuilt, levels
+```
+
+Release 1.1 is commit 7f92e11, built by run R2.
+
+The ECO added 141 cells (goal 200), moved, removed and resized no released cell
+and rerouted 360 nets. Before and after (R2, sign-off): setup WNS at the slow
+corner +0.106 to +0.108 ns, hold WNS at the fast corner +0.064 to +0.065 ns,
+clock pin slew 135 to 135 ps at the typical corner, DRC 0 and 0, LVS 12 of 12
+and 12 of 12, IR drop 0.119% and 0.119%, power 23.6 and 23.7 mW. The worst new
+path (review finding E2): setup +0.247 ns at the slow corner into `main_real_overflow`, hold +0.176 ns at the fast corner on the new synchroniser, no slew, load or fanout violation.
+
+`make signoff` at 7f92e11 exited 1 for one part only: make crashed on a
+self-referencing variable when it launched the new-path report. Commit 8d754db
+fixes that rule, and the report was run on R2's build with it. The released
+full ECO round, which also repairs slew and load, stops with RSZ-0074 on a
+released net that the ECO does not touch, as it does on release 1.0's own
+database; the ECO runs the released last round (setup by resizing, hold), which
+found nothing to repair. Both stand in `signoff/pending`. Records 2.16 and 2.17
+of `runs/runs.rst` give the runs, and section 13 of the integration notes the
+changes that software and the chip see.
 
 ## Release 1.0
+
+![Routed layout of release 1.0, run C2](runs/woodruff_cem_routed.png)
 
 Release 1.0 is built from commit df5af75 by run C2, one `make signoff RECORD=1`
 on a fresh clone with an empty HOME at 8 threads: synthesis to GDS, three ECO
@@ -73,7 +100,7 @@ at this release.
 
 ## Targets and results
 
-Each figure below is from run C2 unless another run is named. Runs are
+Each figure below is release 1.0's, from run C2 unless another run is named; run R2 rebuilt them unchanged. Release 1.1's figures that differ are in its section above and in section 13.3 of the integration notes. Runs are
 described in `runs/runs.rst`.
 
 | target | limit | measured |
@@ -208,6 +235,13 @@ fault for `gate-check`).
   C2, and the second round finished it.
 - Capture mode (`scan_en` 0, `test_mode` 1) has no constraints of its own and
   was not signed off.
+- Release 1.1: the released full ECO round stops with RSZ-0074 on a released net
+  that the ECO does not touch (also on release 1.0's own database), so the ECO
+  runs only the released last round, and its slew and load are judged by
+  sign-off's electrical check alone (`signoff/pending`, `eco1_rounds`).
+- Release 1.1: `make signoff` at the run commit 7f92e11 exited 1 on the make
+  crash of the new-path report; the fix (8d754db) has not had a clean
+  `make signoff` of its own (`signoff/pending`, `eco1_clean_exit`).
 - The hand-off timing models carry no on-chip variation and cover functional
   mode only, and the abstract leaves the strip along the south boundary below
   the block's shapes unobstructed (integration notes, section 11).
