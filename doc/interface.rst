@@ -249,3 +249,31 @@ emuP_valid          running until passes end     0
 
 Each reset must be held for at least 5 ``clk_fabric`` cycles (100 ns), as derived
 in the block specification, section 5.3.
+
+7 Test Modes
+============
+
+The block has three modes, set by ``scan_en`` and ``test_mode``. Shift and
+capture run both clocks at 40 ns (25 MHz) from the tester. The table gives the
+pin settings of each mode.
+
+===================  ===========================  =================  ===========================
+pin                  functional                   shift              capture
+===================  ===========================  =================  ===========================
+``scan_en``          0                            1                  0
+``test_mode``        0                            1                  1
+``clk_core``         115 MHz                      25 MHz             25 MHz, one clock a cycle
+``clk_fabric``       50 MHz                       25 MHz             25 MHz, one clock a cycle
+``rst_core_n``       asynchronous                 1                  from the tester, released
+                                                                     on ``clk_core``
+``ahb_hresetn``      released on ``clk_fabric``   1                  released on ``clk_fabric``
+===================  ===========================  =================  ===========================
+
+In capture mode every register loads its functional input and each clock gate
+follows its functional enable. ``test_mode`` bypasses the core reset
+synchroniser, so ``rst_core_n`` resets the core registers directly from the pin,
+and the tester may pulse it, and ``ahb_hresetn``, between shifts. The test program
+pulses only one of the two clocks in a capture cycle, because the constraints
+time no path between the domains within one cycle (block specification, section
+11.1). ``scan_en`` and ``test_mode`` must settle before the first clock edge of
+a mode. Capture runs at the shift clock only: no at-speed capture is timed.

@@ -721,3 +721,66 @@ The layout change is a script on the released routed layout:
 Release 1.1 is signed off with its own configuration, which holds the same
 limits as the block and checks that no released cell has moved, and that the
 pins, their order and the outline are unchanged.
+
+11 Release 1.2: Scan Capture Timing
+===================================
+
+Release 1.2 keeps the function, the ID and the layout of release 1.1. It adds
+a scan capture mode to the constraints and signs it off, and it gives chip
+integration timing models of every mode.
+
+11.1 Capture mode
+-----------------
+
+Stuck-at test loads the chains in shift mode, then applies one or more capture
+cycles, in which every register loads its functional input, and shifts the
+result out. The table gives the pin settings and constraints of the three modes.
+
+================================  ==================  ==================  ====================
+item                              functional          shift               capture
+================================  ==================  ==================  ====================
+``scan_en``                       0                   1                   0
+``test_mode``                     0                   1                   1
+``clk_core``                      8.695 ns            40 ns               40 ns
+``clk_fabric``                    20 ns               40 ns               40 ns
+``rst_core_n``                    asynchronous,       held at 1           from the tester on
+                                  synchronised                            ``clk_core``, bypass
+``ahb_hresetn``                   AHB-Lite input      held at 1           AHB-Lite input
+clock gates                       functional enable   open (``scan_en``)  functional enable
+================================  ==================  ==================  ====================
+
+The clock uncertainty is 0.26 ns on ``clk_core`` and 0.6 ns on ``clk_fabric``
+for setup, and 0.05 ns for hold, in every mode.
+
+With ``test_mode`` at 1 the core reset synchroniser is bypassed, so
+``rst_core_n`` drives the asynchronous resets of the core registers straight
+from the pin. Between shifts the tester may pulse ``rst_core_n`` to test the core
+reset and ``ahb_hresetn`` to test the fabric reset. Each is asserted
+asynchronously and released synchronously to the clock of its own domain, so
+its release is timed as recovery and removal. ``rst_core_n`` has the budget of the other test
+controls, 25% of the capture period (10 ns), against ``clk_core``.
+``test_mode`` does not change the path of ``ahb_hresetn``, which keeps its
+AHB-Lite budget of 9.0 ns against ``clk_fabric``. The drive, emulated-signal and
+AHB-Lite budgets keep their functional values in ns, and the scan budgets are
+25% of the period.
+
+The constraints assume that the test program pulses only one of the two clocks
+in a capture cycle. A path from one clock domain to the other is then never
+launched and captured by pulses of the same capture cycle, so the crossings
+keep their functional bound (8.695 ns, no hold check), as in the other modes. A
+program that pulses both clocks in one capture cycle must treat the values
+captured across the domains as unknown.
+
+Recovery and removal of both resets, and the clock-gating checks with
+``test_mode`` at 1, are timed at the slow, typical and fast corners. The
+capture mode runs at the shift clock. No at-speed capture mode is part of
+this release.
+
+11.2 Timing models
+------------------
+
+The block is handed off with a Liberty timing model for each mode at the slow,
+typical and fast corners, generated from the signed-off layout and its
+extracted parasitics, and a standalone constraint file for each mode and
+corner. Each model states whether the 5% early and late derates of the
+constraints are inside its arcs, and what the chip must add.
