@@ -1,4 +1,4 @@
-# Woodruff-CEM ECO 1 sign-off limits, equal to the block's own, from the block specification
+# Woodruff-CEM ECO 1 sign-off limits: the block's own, with the scan capture mode, from the block specification
 
 kind = "block"
 kit  = "ihp-sg13g2"
@@ -37,39 +37,51 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.6]
 
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["capture"]
+period_ns      = 40.0               # scan capture at the shift clock
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["clk_fabric"]
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.6]
+
 # Port budgets by interface
 
 [[timing.port]]
 name     = ["drive_*"]              # west edge, from the ADC interface
-modes    = ["func", "shift"]
+modes    = ["func", "shift", "capture"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name      = ["emu*"]                # east edge, to the DAC interface
-modes     = ["func", "shift"]
+modes     = ["func", "shift", "capture"]
 output_ns = [0.0, 3.9]
 load_ff   = 20
 
 [[timing.port]]
 name      = ["ahb_*"]               # north edge, AHB-Lite and ahb_hresetn on clk_fabric
-modes     = ["func", "shift"]
+modes     = ["func", "shift", "capture"]
 input_ns  = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name       = ["scan_*"]             # north edge, scan chains
-modes      = ["func", "shift"]
+modes      = ["func", "shift", "capture"]
 input_pct  = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name   = ["clk_*"]
-modes  = ["func", "shift"]
+modes  = ["func", "shift", "capture"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name    = ["*"]
-modes   = ["func", "shift"]
+modes   = ["func", "shift", "capture"]
 driver  = "sg13g2_buf_4"
 load_ff = 10
 

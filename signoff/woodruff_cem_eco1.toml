@@ -1,5 +1,5 @@
 # ============================================================================
-# woodruff_cem_eco1.toml : sign-off configuration of ECO 1, release 1.1
+# woodruff_cem_eco1.toml : sign-off configuration of ECO 1, releases 1.1 and 1.2
 # ============================================================================
 
 include = ["signoff/woodruff_cem_eco1.limits.toml", "signoff/woodruff_cem.power.toml"]
@@ -29,6 +29,16 @@ sdc  = ["constraints/woodruff_cem_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/woodruff_cem_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/woodruff_cem_capture.sdc"]
+
+# Core reset in capture mode, driven by the tester like the other test controls
+[[timing.port]]
+name      = ["rst_core_n"]
+modes     = ["capture"]
+input_pct = [0.0, 25.0]
 
 # Memories
 
@@ -64,10 +74,16 @@ modes  = ["func"]
 reason = "core reset pin, asserted asynchronously and released through the core reset synchroniser"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["capture"]
+reason = "in capture mode test_mode bypasses the core reset synchroniser, so the tester's reset reaches the core registers from the port; the tester drives it on clk_core, and its release is timed as recovery and removal from the port"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_host_core.core_running"]
-modes  = ["func"]
-reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser"
+modes  = ["func", "capture"]
+reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser; in capture mode the core reset comes through the test bypass, and the crossing is the same"
 
 [[crossing]]
 scheme = "qualified"
