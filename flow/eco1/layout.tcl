@@ -460,13 +460,19 @@ route_with_antennas 8_4_route 3
 # Figures
 # ============================================================================
 
+# Antenna diodes are counted apart, since sign-off's cells_added leaves them out
 set added 0
+set diodes 0
 set moved 0
 set removed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
-    incr added
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    } else {
+      incr added
+    }
   } elseif {[lrange [dict get $start $name] 1 2] ne [$inst getLocation]} {
     incr moved
     puts "eco1: start instance $name moved"
@@ -477,7 +483,7 @@ dict for {name state} $start {
     incr removed
   }
 }
-puts "eco1: $added cells added, $moved start cells moved, $removed removed, [dict size $touched] nets rerouted"
+puts "eco1: $added cells added, $diodes antenna diodes added, $moved start cells moved, $removed removed, [dict size $touched] nets rerouted"
 if {$moved || $removed} {
   error "eco1: start cells moved or removed"
 }
