@@ -118,6 +118,23 @@ eco1-ci: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory eco1-gate-check
 
 # ============================================================================
+# Extra DRC rule set
+# ============================================================================
+
+# Sign-off leaves the kit's extra rules out at a release of this size, so they
+# are run once on the release layout as a record and bar nothing. The kit's
+# runner also runs its main rules, which sign-off runs too.
+DRC_EXTRA     := $(ECO1)/drc_extra
+DRC_EXTRA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: drc-extra
+drc-extra: $(ECO1_DB).gds
+	rm -rf $(DRC_EXTRA)
+	mkdir -p $(DRC_EXTRA)
+	set -o pipefail; /usr/bin/time -f 'drc-extra %e s %M kB' $(PYTHON_EXE) $(DRC_EXTRA_KIT) --path=$(ECO1_DB).gds \
+	  --topcell=$(DESIGN_NAME) --no_density --density_thr=$(NUM_CORES) --run_dir=$(DRC_EXTRA) 2>&1 | tee $(DRC_EXTRA)/run.log
+
+# ============================================================================
 # Layout picture
 # ============================================================================
 
