@@ -240,7 +240,7 @@ fix and the test or run that covers it.
      - high
      - Each overflow is registered beside its result on the same clock, the
        event is formed one cycle later and that cycle is in the stated bound
-       (specification 10.2). The released last ECO round repairs setup too.
+       (specification 10.2). The released ECO round repairs setup too.
      - run R2: worst new path +0.247 ns setup at the slow corner
        (``token[7]`` to ``main_real_overflow``); sign-off setup +0.108 ns
    * - E3
@@ -268,4 +268,4 @@ fix and the test or run that covers it.
        10.5).
      - run R2: frozen 4 of 4 (pins, pin order, outline, placement), goals
        ``cells_moved`` 0; 0 released cells moved, removed or resized, also
-       after the released last round (runs X2 and X3 alike)
+       after the released ECO round (runs X2 and X3 alike)

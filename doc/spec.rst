@@ -710,13 +710,13 @@ The layout change is a script on the released routed layout:
    register without reset, and the chain count stays 8.
 4. Each new clock pin joins a leaf net of its own clock that has room below the
    fanout and clock slew limits.
-5. The changed nets are routed incrementally. The released last ECO round then
-   repairs setup by resizing and repairs hold, on the parasitics that sign-off
-   extracts from the routed edits. The released full round, which also repairs
-   slew and load, stops with RSZ-0074 in its second repair_design on a released
-   net that the ECO does not touch, as it does in a fourth full round on
-   release 1.0's own database. Slew and load of the ECO are judged by sign-off's
-   electrical check.
+5. The changed nets are routed incrementally. The released full ECO round then
+   repairs slew, load, setup and hold on the parasitics that sign-off extracts
+   from the routed edits. Because it adds no cell ahead of timing repair there,
+   every net still has wires, and timing repair switches the round to routed
+   parasitics. Its second slew and load repair keeps trees from the placement,
+   since trees from global routes, which the round does not load, stop it with
+   RSZ-0074. Release 1.0's rounds are unchanged.
 
 Release 1.1 is signed off with its own configuration, which holds the same
 limits as the block and checks that no released cell has moved, and that the

@@ -147,6 +147,13 @@ unset_dont_use $platform_hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use
 if {$::env(ECO_KIND) eq "full"} {
+  # Timing repair takes parasitics from the routing once every net has wires,
+  # as when no cell was added before it. This repair would then build its
+  # trees from global routes, which the round never loads, and stop with
+  # RSZ-0074. Rounds that set ECO_PLACEMENT_TREES keep placement trees.
+  if {[info exists ::env(ECO_PLACEMENT_TREES)]} {
+    est::set_parasitics_src placement
+  }
   repair_design {*}$design_margins -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 }
 report_corners $::env(ECO_TO)_repaired

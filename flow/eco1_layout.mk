@@ -63,15 +63,12 @@ $(ECO1_RESULTS)/8_4_route.odb: $(ECO1_EDITS) $(STAMPS)/eco1_layout.md5
 # Repair round on sign-off parasitics
 # ============================================================================
 
-# The released round runs unchanged on the ECO's database, on the parasitics
-# that sign-off extracted from the routed edits. It is the released last
-# round, which resizes for setup and repairs hold. The released full round,
-# which also repairs slew and load, stops in its second repair_design with
-# RSZ-0074 on a released net that the ECO does not touch (_024747_, a tree
-# built from the database's global routes reaches 1 of its 4 loads). It
-# stops alike in a fourth full round on release 1.0's own 7_3_eco.odb, so
-# the stop comes from the released database's routes, not from the edits.
-# Sign-off's electrical check judges slew and load on the ECO's layout.
+# The released full round runs on the ECO's database, on the parasitics that
+# sign-off extracted from the routed edits. It adds no cell ahead of timing
+# repair there, so every net still has wires and timing repair switches to
+# routed parasitics. The second slew and load repair then keeps placement
+# trees, since it stops with RSZ-0074 on trees from global routes that the
+# round never loads.
 # Folder of sign-off's extraction of a stage. Its name differs from the
 # environment names that the stages read: a target variable that calls a
 # function of its own name recurses without end, and make stops on it.
@@ -95,11 +92,12 @@ $(ECO1_RESULTS)/$(2).odb: private export ECO_FROM = $(1)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_TO = $(2)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_KIND = $(3)
 $(ECO1_RESULTS)/$(2).odb: private export ECO_PARASITICS = $(call ECO1_EXTRACTION,$(1))
+$(ECO1_RESULTS)/$(2).odb: private export ECO_PLACEMENT_TREES = 1
 $(ECO1_RESULTS)/$(2).odb: $(ECO1_RESULTS)/$(1).odb $(call ECO1_EXTRACTION,$(1))/.done $(STAMPS)/eco.md5
 	$$(call run_stage,eco,$(2))
 endef
 
-$(eval $(call eco1_round,8_4_route,9_1_eco,timing))
+$(eval $(call eco1_round,8_4_route,9_1_eco,full))
 
 # ============================================================================
 # Views
