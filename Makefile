@@ -412,7 +412,7 @@ include flow/eco1.mk
 # Rebuilds release 1.0's layout to GDS through its ECO rounds, runs every own
 # check on it, then the sign-off command, whose planted faults use what the own
 # checks built. ECO 1 is then built on that layout and signed off in the same
-# way, and the hand-off views of release 1.1 are built from its database. Each
+# way, and the hand-off views of the current release are built from its database. Each
 # part runs, and the target fails if any of them failed.
 # The run is compared with runs/signoff.csv, and RECORD=1 writes that file
 # from this run in its place.
@@ -441,7 +441,7 @@ signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
 	wait $$layout || { status=1; echo "signoff: ECO 1 layout failed"; tail -n 30 $(ECO1_LOGS)/layout.log; }; \
 	grep -E '^(stage|eco1:|eco:)' $(ECO1_LOGS)/layout.log; \
 	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: ECO 1 failed"; }; \
-	$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) HANDOFF_STAGE=$(ECO1_STAGE) \
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_STAGE=$(ECO1_STAGE) \
 	  HANDOFF_CONFIG=signoff/woodruff_cem_eco1.toml || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 

@@ -22,6 +22,7 @@ parser.add_argument("--obstructed", nargs="+", required=True)
 parser.add_argument("--free", nargs="+", required=True)
 parser.add_argument("--supply", nargs="+", required=True)
 parser.add_argument("--supply_layer", required=True)
+parser.add_argument("--note", required=True)
 args = parser.parse_args()
 
 failed = 0
@@ -132,30 +133,66 @@ def first_value(arc, table):
     return [float(found.group(1))] if found else []
 
 
-clock_to_output = {}
-for corner in args.corners:
-    text = open(view(f"_{corner}.lib")).read()
-    cells = re.findall(r'^  cell \("([^"]+)"\)', text, re.M)
-    lib_pins = set(re.findall(r'^\s+pin\("([^"]+)"\)', text, re.M))
-    arcs = re.findall(r"timing_type : (\w+);", text)
-    kinds = {kind: arcs.count(kind) for kind in sorted(set(arcs))}
-    figures = {}
-    for body in re.findall(r'^    pin\("[^"]+"\) \{\n(.*?)^    \}$', text, re.S | re.M):
-        for arc in re.findall(r"^      timing\(\) \{\n(.*?)^      \}$", body, re.S | re.M):
-            related = re.search(r'related_pin : "(\w+)"', arc)
-            if related and "timing_type : rising_edge;" in arc:
-                figures.setdefault(related.group(1), []).extend(first_value(arc, "cell_rise") + first_value(arc, "cell_fall"))
-    clock_to_output[corner] = {clock: (min(values), max(values)) for clock, values in figures.items()}
-    report(f"lib_{corner}", cells == [args.design] and lib_pins == supply_ports and kinds.get("rising_edge", 0) > 0,
-           f"cell {' '.join(cells)}, {len(lib_pins)} pins, {len(arcs)} arcs "
-           f"({', '.join(f'{count} {kind}' for kind, count in kinds.items())}), {size(view(f'_{corner}.lib'))}")
+# Clock ports of each mode, as its standalone constraints create them
+mode_clocks = {}
+for mode in args.modes:
+    mode_clocks[mode] = set()
+    for corner in args.corners:
+        if os.path.exists(view(f"_{mode}_{corner}.sdc")):
+            mode_clocks[mode] |= set(re.findall(r"^create_clock .*\[get_ports \{?([^\s\}\]]+)\}?\]\s*$",
+                                                open(view(f"_{mode}_{corner}.sdc")).read(), re.M))
 
-# Clock to output at the smallest load, which must fall from slow to fast
-for clock in sorted(clock_to_output[args.corners[0]]):
-    spans = [clock_to_output[corner].get(clock, (0.0, 0.0)) for corner in args.corners]
-    ordered = all(spans[index][1] > spans[index + 1][1] for index in range(len(spans) - 1))
-    report(f"lib_clock_{clock}", ordered, "clock to output " + ", ".join(
-        f"{corner} {low:.3f} to {high:.3f} ns" for corner, (low, high) in zip(args.corners, spans)))
+clock_to_output = {}
+for mode in args.modes:
+    for corner in args.corners:
+        item, path = f"lib_{mode}_{corner}", view(f"_{mode}_{corner}.lib")
+        if not os.path.exists(path):
+            report(item, False, f"{os.path.basename(path)} missing")
+            continue
+        text = open(path).read()
+        library = re.search(r"^library \((\S+)\) \{", text, re.M)
+        library = library.group(1) if library else "-"
+        header = re.match(r"/\*\n(.*?)\*/\n", text, re.S)
+        comment = re.search(r'^  comment\s*: "(.*)";$', text, re.M)
+        header_lines = [line.strip() for line in header.group(1).splitlines()] if header else []
+        noted = args.note in header_lines and bool(comment) and comment.group(1) == args.note
+        cells = re.findall(r'^  cell \("([^"]+)"\)', text, re.M)
+        lib_pins = set(re.findall(r'^\s+pin\("([^"]+)"\)', text, re.M))
+        arcs = re.findall(r"timing_type : (\w+);", text)
+        kinds = {kind: arcs.count(kind) for kind in sorted(set(arcs))}
+        clock_pins, figures = set(), {}
+        for name, body in re.findall(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}$', text, re.S | re.M):
+            if re.search(r"^      clock : true;$", body, re.M):
+                clock_pins.add(name)
+            for arc in re.findall(r"^      timing\(\) \{\n(.*?)^      \}$", body, re.S | re.M):
+                clock = re.search(r'related_pin : "(\w+)"', arc)
+                if clock and "timing_type : rising_edge;" in arc:
+                    figures.setdefault(clock.group(1), []).extend(first_value(arc, "cell_rise") + first_value(arc, "cell_fall"))
+        related = set(re.findall(r'related_pin : "(\w+)"', text))
+        clock_to_output[mode, corner] = {clock: (min(values), max(values)) for clock, values in figures.items()}
+        clocks = mode_clocks[mode]
+        report(item, library == f"{args.design}_{mode}_{corner}" and cells == [args.design] and lib_pins == supply_ports
+               and kinds.get("rising_edge", 0) > 0 and clocks and clock_pins == clocks and clocks <= related and noted,
+               f"library {library}, cell {' '.join(cells)}, {len(lib_pins)} pins, clocks {' '.join(sorted(clock_pins)) or '-'} "
+               f"for {' '.join(sorted(clocks)) or '-'}, {len(arcs)} arcs "
+               f"({', '.join(f'{count} {kind}' for kind, count in kinds.items())}), "
+               f"derate note {'in header and comment' if noted else 'missing'}, {size(path)}")
+
+# Clock to output at the smallest load, which must fall from slow to fast in
+# every mode that has the clock
+all_clocks = set().union(*mode_clocks.values())
+if not all_clocks:
+    report("lib_clock", False, "no clock in any standalone constraints")
+for clock in sorted(all_clocks):
+    spans, ordered = [], True
+    for mode in args.modes:
+        if clock not in mode_clocks[mode]:
+            continue
+        highs = [clock_to_output.get((mode, corner), {}).get(clock, (None, None))[1] for corner in args.corners]
+        ordered &= None not in highs and all(highs[index] > highs[index + 1] for index in range(len(highs) - 1))
+        spans.append(f"{mode} {' / '.join('-' if high is None else f'{high:.3f}' for high in highs)}")
+    report(f"lib_clock_{clock}", ordered and bool(spans),
+           f"slowest clock to output at {' / '.join(args.corners)}: {', '.join(spans)} ns")
 
 # ============================================================================
 # Parasitics
@@ -183,6 +220,9 @@ for corner in args.corners:
 for mode in args.modes:
     counts = set()
     for corner in args.corners:
+        if not os.path.exists(view(f"_{mode}_{corner}.sdc")):
+            report(f"sdc_{mode}_{corner}", False, f"{args.design}_{mode}_{corner}.sdc missing")
+            continue
         lines = open(view(f"_{mode}_{corner}.sdc")).read().splitlines()
         reads = [line for line in lines if re.match(r"\s*(source|include|read_sdc)\b", line)]
         helpers = [line for line in lines if re.search(r"reference_pin|at_mean_arrival|mean_clock_arrival|clock_tree_built", line)]
