@@ -309,8 +309,8 @@ pin                                    shift mode
 Loading the longest chain takes 508 shift cycles, 20.32 us. The constraints
 hold ``scan_en`` and ``test_mode`` constant in each mode, so a change of either
 pin is not timed, and the test program must let it settle before the next clock
-edge. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 has no constraints of
-its own and was not signed off.
+edge. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is constrained and
+signed off from release 1.2 on (section 14).
 
 6.3 Scan outputs in functional mode
 -----------------------------------
@@ -471,38 +471,37 @@ and ends at a scan data input. The margins at the ports are in section 4.3.
 11 Hand-off Views
 =================
 
-The views are taken from the final database after the ECO (stage ``7_3_eco``),
-the one that sign-off judges. ``make handoff`` builds them into
-``build/handoff/``, and ``make signoff`` builds them after its sign-off run. The
-table lists them with their source and corner.
+The views are taken from the final database of the release, the one that
+sign-off judges: ``7_3_eco`` in release 1.0, and ECO 1's ``9_1_eco`` from
+release 1.1 on. ``make handoff`` builds them into ``build/handoff/``, and
+``make signoff`` builds them from the current release after its sign-off run.
+The table lists them with their source and corner, where MODE is ``func``,
+``shift`` or ``capture`` and CORNER is ``slow``, ``typ`` or ``fast``.
 
-=====================  ================================  ====================================  ==================
-view                   file                              source                                corner
-=====================  ================================  ====================================  ==================
-layout                 ``woodruff_cem.gds``              ``7_3_eco`` layout, with the
-                                                         standard-cell and SRAM layouts
-abstract               ``woodruff_cem.lef``              ``7_3_eco`` pins, every used layer
-                                                         obstructed above y 10.71 um
-timing model           ``woodruff_cem_slow.lib``         ``7_3_eco`` with its slow parasitics  slow_1p08V_125C
-timing model           ``woodruff_cem_typ.lib``          ``7_3_eco`` with its typical          typ_1p20V_25C
-                                                         parasitics
-timing model           ``woodruff_cem_fast.lib``         ``7_3_eco`` with its fast parasitics  fast_1p32V_m40C
-netlist                ``woodruff_cem.v``                ``7_3_eco``, without fill cells
-netlist with supplies  ``woodruff_cem_pg.v``             ``7_3_eco``, with VDD and VSS pins
-parasitics             ``woodruff_cem_slow.spef``        extraction of ``7_3_eco``, maximum    slow_1p08V_125C
-                                                         RC
-parasitics             ``woodruff_cem_typ.spef``         extraction of ``7_3_eco``, nominal    typ_1p20V_25C
-                                                         RC
-parasitics             ``woodruff_cem_fast.spef``        extraction of ``7_3_eco``, minimum    fast_1p32V_m40C
-                                                         RC
-constraints            ``woodruff_cem_func_slow.sdc``    functional mode as read on            slow_1p08V_125C
-                                                         ``7_3_eco``
-constraints            ``woodruff_cem_func_typ.sdc``     the same                              typ_1p20V_25C
-constraints            ``woodruff_cem_func_fast.sdc``    the same                              fast_1p32V_m40C
-constraints            ``woodruff_cem_shift_slow.sdc``   shift mode as read on ``7_3_eco``     slow_1p08V_125C
-constraints            ``woodruff_cem_shift_typ.sdc``    the same                              typ_1p20V_25C
-constraints            ``woodruff_cem_shift_fast.sdc``   the same                              fast_1p32V_m40C
-=====================  ================================  ====================================  ==================
+=====================  ==================================  ====================================  ==================
+view                   file                                source                                corner
+=====================  ==================================  ====================================  ==================
+layout                 ``woodruff_cem.gds``                final layout, with the standard-cell
+                                                           and SRAM layouts
+abstract               ``woodruff_cem.lef``                final pins, every used layer
+                                                           obstructed above y 10.71 um
+timing model           ``woodruff_cem_MODE_CORNER.lib``    final database with the parasitics    one a file
+                                                           of its corner, one mode's
+                                                           constraints
+netlist                ``woodruff_cem.v``                  final netlist, without fill cells
+netlist with supplies  ``woodruff_cem_pg.v``               final netlist, with VDD and VSS pins
+parasitics             ``woodruff_cem_slow.spef``          extraction, maximum RC                slow_1p08V_125C
+parasitics             ``woodruff_cem_typ.spef``           extraction, nominal RC                typ_1p20V_25C
+parasitics             ``woodruff_cem_fast.spef``          extraction, minimum RC                fast_1p32V_m40C
+constraints            ``woodruff_cem_MODE_CORNER.sdc``    one mode as read on the final         one a file
+                                                           database
+=====================  ==================================  ====================================  ==================
+
+Release 1.0 had one functional timing model a corner (``woodruff_cem_CORNER.lib``)
+and constraints of the functional and shift modes only. Each timing model is
+written in a session of its own with one corner loaded, from its mode's
+constraints without their driving cells and loads, because
+``write_timing_model`` counts the clock port's driver into every arc.
 
 The committed constraints take the reference register of each port budget from
 the layout when they are read (section 3.2). The standalone files state every
@@ -515,10 +514,10 @@ SRAM corner.
 The views have the following known limits.
 
 * The Liberty models carry no on-chip variation, because ``write_timing_model``
-  ignores the derates of the constraints. The chip must apply its own 5% derate
-  to the block's arcs.
-* The Liberty models are for functional mode only. ``scan_en`` and
-  ``test_mode`` have no arcs, and there is no model of shift mode.
+  leaves the derates of the constraints out of its arcs. Section 14.3 gives
+  what the chip must add.
+* In each model ``scan_en`` and ``test_mode`` have no arcs, because the mode's
+  constraints hold them constant.
 * The supplies VDD and VSS appear in the Liberty models as plain pins, not as
   ``pg_pin``.
 * The abstract obstructs Metal1 to TopMetal1 over the full width from the
@@ -762,3 +761,79 @@ every figure of C2 unchanged, and built the hand-off views of section 11 from
 release 1.1's database: the abstract is written again with release 1.0's
 pins, outline and obstructed layers, and the GDS, netlists, parasitics, timing
 models and constraints are release 1.1's.
+
+14 Release 1.2
+==============
+
+Release 1.2 keeps the function, the ID, the pins and the outline of release
+1.1. ECO 1 now ends with the released full ECO round, which in run R3 upsized
+one of ECO 1's own cells and added one antenna diode; no cell of release 1.0
+changed. The release adds a signed-off scan capture mode and timing models of
+every mode.
+
+14.1 Capture mode
+-----------------
+
+The table gives the pin settings of capture mode. The block specification,
+section 11.1, gives the mode and the assumption that the test program pulses
+one clock in a capture cycle.
+
+=====================================  =========================================
+pin                                    capture mode
+=====================================  =========================================
+``clk_core``, ``clk_fabric``           40 ns (25 MHz), one of them a capture
+                                       cycle
+``scan_en``                            0
+``test_mode``                          1
+``rst_core_n``                         from the tester, released on ``clk_core``
+                                       within 10 ns after the mean clock arrival
+``ahb_hresetn``                        from the tester, released on
+                                       ``clk_fabric`` within 9.0 ns
+=====================================  =========================================
+
+Every other budget is the functional one of section 4.1 in ns, and the scan
+budgets are 10 ns in and out. The capture mode runs at the shift clock. No
+at-speed capture mode is signed off, so an at-speed test of the block's
+functional paths is not supported by these constraints.
+
+14.2 Capture timing
+-------------------
+
+The table gives the worst capture paths that sign-off timed in run R3.
+
+===================  =============================  ==============================================
+check, capture       slow / typical / fast          worst path
+===================  =============================  ==============================================
+setup                +6.792 / +7.590 / +8.013 ns    ``access_read_data[0]`` to ``ahb_hrdata[0]``,
+                                                    the crossing bound
+hold                 +0.244 / +0.146 / +0.065 ns    as in functional mode
+recovery             +26.022 / +27.472 / +28.301    ``rst_core_n`` through the bypass to
+                     ns                             ``g_state[3].value[28]``
+removal              +0.101 / +0.043 / +0.003 ns    ``rst_core_n`` to ``u_reset_sync.stage1``
+gating setup         +26.601 / +28.090 / +28.938    ``ahb_haddr[10]`` to ``u_address_gate``
+                     ns
+gating hold          +0.802 / +0.477 / +0.306 ns    ``access_step[3]`` to ``u_read_gate``
+===================  =============================  ==============================================
+
+The removal margin of ``rst_core_n`` at the synchroniser's own stages is thin,
+because the pin's buffer drives both stages directly and the budget counts from
+the mean clock arrival. The tester must not release ``rst_core_n`` earlier than
+the mean clock arrival of the block (section 3.2) after a ``clk_core`` edge.
+
+14.3 Timing models and on-chip variation
+----------------------------------------
+
+Each Liberty model holds the block's arcs in one mode at one corner, without
+on-chip variation. A model written with the 5% derates of the constraints and
+one written without them are equal (record 2.18 of the run records), so the
+derates are not inside the arcs. Each model says so in its header and its
+``comment`` attribute, and the chip must add the following.
+
+* A derate of 0.95 early and 1.05 late on the block's delay arcs
+  (``set_timing_derate -cell_delay`` on the block's instance), which gave the
+  flat derated slack on every output within 0.1 ps.
+* On each input setup and hold check of the model, a margin of 5% of the sum of
+  the arc value and twice the ``max_clock_tree_path`` of its clock, because the
+  derate does not reach those checks. The margin was above the flat timing's
+  cost on the 12 input checks compared, in functional mode at the slow corner
+  only.

@@ -17,17 +17,17 @@ woodruff_cem,timed_endpoints,16733
 woodruff_cem,wire_length_um,2.81531e+06
 woodruff_cem_eco1,bench_latency_cycles,44
 woodruff_cem_eco1,bench_sample_cycles,16
-woodruff_cem_eco1,cell_area_um2,787774
+woodruff_cem_eco1,cell_area_um2,787783
 woodruff_cem_eco1,core_area_um2,2.43052e+06
 woodruff_cem_eco1,core_aspect,1.49781
 woodruff_cem_eco1,die_area_um2,2.49994e+06
-woodruff_cem_eco1,excepted_endpoints,342
-woodruff_cem_eco1,exceptions,16
-woodruff_cem_eco1,hold_slack_ns,0.064789
+woodruff_cem_eco1,excepted_endpoints,510
+woodruff_cem_eco1,exceptions,22
+woodruff_cem_eco1,hold_slack_ns,0.002667
 woodruff_cem_eco1,max_delays_ns,13.0425
 woodruff_cem_eco1,period_ns,8.695
-woodruff_cem_eco1,power_mw,23.6932
-woodruff_cem_eco1,setup_slack_ns,0.107764
+woodruff_cem_eco1,power_mw,23.6931
+woodruff_cem_eco1,setup_slack_ns,0.107821
 woodruff_cem_eco1,synth_cells,95247
-woodruff_cem_eco1,timed_endpoints,16813
-woodruff_cem_eco1,wire_length_um,2.83804e+06
+woodruff_cem_eco1,timed_endpoints,25499
+woodruff_cem_eco1,wire_length_um,2.83806e+06

@@ -12,10 +12,10 @@ cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
 flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
 
-![ECO 1 on release 1.0's layout, run R2, new cells marked](runs/woodruff_cem_eco1.png)
+![ECO 1 on release 1.0's layout, run R3, new cells marked](runs/woodruff_cem_eco1.png)
 
-The picture shows release 1.1: the layout of release 1.0 with the cells of
-ECO 1 marked. The waveguide and circulator SRAMs stand on the north and south
+The picture shows release 1.2, whose layout is ECO 1 on release 1.0's: the
+layout of release 1.0 with the cells of ECO 1 marked. The waveguide and circulator SRAMs stand on the north and south
 edges, the coefficient SRAMs back to back on the centre line and the klystron
 table on the west, under the TopMetal1 supply straps.
 
@@ -23,8 +23,55 @@ table on the west, under the TopMetal1 supply straps.
 
 | release | ID | commit | status |
 |---|---|---|---|
+| 1.2, capture mode and timing models of every mode | 0x5743_0002 | ba02c41 | signed off, run R3; its records landed after it |
 | 1.1, ECO 1: STATUS.SATURATED | 0x5743_0002 | 7f92e11 | signed off, run R2; its record and the fix of the new-path report rule (8d754db) landed after it |
 | 1.0 | 0x5743_0001 | 70f9494 | signed off, run C2; rebuilt unchanged in run R2 |
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's function and ID (0x5743_0002) and adds what chip
+integration needs to time the block in test. A scan capture mode
+(`constraints/woodruff_cem_capture.sdc`: `scan_en` 0, `test_mode` 1, both clocks
+at 40 ns) is signed off with ECO 1's configuration in every corner, with the
+core reset timed from its pin through the synchroniser's test bypass as recovery
+and removal (block specification, section 11). The hand-off now holds Liberty
+models of every mode at every corner, each stating that the 5% derates are not
+inside its arcs and what the chip must add, and a standalone SDC for every mode
+and corner (integration notes, sections 11 and 14). ECO 1 now ends with the
+released full ECO round: its RSZ-0074 stop came from timing repair switching a
+fully routed round to routed parasitics, whose global routes the round never
+loads, and ECO 1's round now keeps placement trees for its second slew and load
+repair (release 1.0's rounds are unchanged).
+
+Run R3 is one `make signoff ECO1_RECORD=1` on a fresh clone of commit ba02c41
+with an empty HOME at 8 threads, beside the locked files. It rebuilt release
+1.0 and compared it with its record (18 of 18 figures unchanged), built ECO 1
+on it with the full round, ran every own check on both layouts, signed ECO 1
+off in functional, shift and capture mode, and built and checked the hand-off
+views (30 of 30). `make signoff` exited 0:
+
+```
+SIGNOFF PASS woodruff_cem: 31 passed; not applicable: frozen, rebuilt, levels
+SIGNOFF PASS woodruff_cem_eco1: 31 passed; not applicable: rebuilt, levels, record
+```
+
+`signoff run --release` on R3's build, with `runs/signoff.csv` holding both
+rows, passed on both, each comparing 18 of 18 figures with the record:
+
+```
+SIGNOFF PASS woodruff_cem: 31 passed; not applicable: frozen, rebuilt, levels
+SIGNOFF PASS woodruff_cem_eco1: 32 passed; not applicable: rebuilt, levels
+```
+
+Capture mode in R3 (slow / typical / fast): setup +6.792 / +7.590 / +8.013 ns
+(the crossing bound), hold +0.244 / +0.146 / +0.065 ns, recovery +26.022 /
++27.472 / +28.301 ns and removal +0.101 / +0.043 / +0.003 ns from `rst_core_n`
+through the bypass, clock-gate enable setup +26.601 ns at the slow corner and
+hold +0.306 ns at the fast corner. The removal margin at the core reset
+synchroniser's own stages is thin and is stated in the integration notes,
+section 14.2. Against release 1.1 the full round upsized one of ECO 1's own
+cells, added one antenna diode and rerouted one more net; every timing figure is within 1 ps
+(`runs/runs.rst`, record 2.19). Release 1.2 is commit ba02c41, built by run R3.
 
 ## Release 1.1
 
@@ -75,7 +122,7 @@ fixes that rule, and the report was run on R2's build with it. The released
 full ECO round, which also repairs slew and load, stops with RSZ-0074 on a
 released net that the ECO does not touch, as it does on release 1.0's own
 database; the ECO runs the released last round (setup by resizing, hold), which
-found nothing to repair. Both stand in `signoff/pending`. Records 2.16 and 2.17
+found nothing to repair. Both were closed in release 1.2. Records 2.16 and 2.17
 of `runs/runs.rst` give the runs, and section 13 of the integration notes the
 changes that software and the chip see.
 
@@ -183,7 +230,7 @@ Verilog from the distribution and runs it with an empty HOME.
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
 | `make eco` | three ECO rounds on sign-off's parasitics of the routed layout, and the final GDS |
 | `make power-sources` | the IR feed points, written into `signoff/woodruff_cem.power.toml` |
-| `make signoff` | release 1.0's layout to GDS through its ECO rounds, every own check and the full sign-off run compared with `runs/signoff.csv`, then ECO 1 and its sign-off, and release 1.1's hand-off views |
+| `make signoff` | release 1.0's layout to GDS through its ECO rounds, every own check and the full sign-off run compared with `runs/signoff.csv`, then ECO 1 and its sign-off in three modes, and the current release's hand-off views |
 | `make signoff RECORD=1` | the same, with the sign-off figures written to `runs/signoff.csv` |
 | `make handoff` | the hand-off views of the final database under `build/handoff`, and their checks |
 | `make scan-sim` | shift through all 8 scan chains of a placed or routed netlist |
@@ -195,7 +242,8 @@ Verilog from the distribution and runs it with an empty HOME.
 | `make run-table` | the flow's and sign-off's slack by stage and ECO round |
 | `make image` | layout picture of the placed design |
 | `make eco1-src`, `make eco1-synth` | ECO 1's patched copy under `build/eco1/src`, and its synthesis with the released settings |
-| `make eco1-layout` | ECO 1 on `7_3_eco.odb`: matched edits, placement, scan, clock leaves, incremental route (`8_1` to `8_4`), then the released last ECO round (setup by resizing, hold) with fill (`9_1_eco`) |
+| `make eco1-layout` | ECO 1 on `7_3_eco.odb`: matched edits, placement, scan, clock leaves, incremental route (`8_1` to `8_4`), then the released full ECO round with fill (`9_1_eco`) |
+| `make drc-extra` | the kit's DRC runner with its extra rule set on ECO 1's GDS, a record outside sign-off |
 | `make eco1-signoff` | ECO 1's own checks (matcher, scan shift, four-state, gate check) and its sign-off run |
 | `make eco1-match-check` | the net matcher on release 1.0 against itself, and on a netlist with one gate changed, which it must fail |
 | `make eco1-image` | layout picture of the ECO with its new cells marked |
@@ -217,9 +265,10 @@ fault for `gate-check`).
 
 ## Open items and known limits
 
-- The IHP extra DRC rule sets and the density rules were not run. On the F2
-  layout four of the six extra sets ended with no marker and two had not ended
-  after 100 minutes.
+- The IHP density rules were not run. The kit's extra rule set was started on
+  release 1.1's layout outside sign-off (`make drc-extra`, record 2.18) and had
+  not ended after 211 minutes; its result is not known. The kit's main set in
+  the same run gave 16 off-grid pin markers, all inside the kit's SRAM cells.
 - The IR analysis assumes the chip's TopMetal2 straps every 75.6 um per supply
   (specification, section 8.4). The chip's integration must confirm it.
 - Three mutants survive. Two are equivalent at every port: the first stage of
@@ -233,17 +282,13 @@ fault for `gate-check`).
 - The ECO times the nets it creates without wires until the next extraction, so
   hold repaired to 60 ps read +0.023 ns at the next extraction in round 1 of run
   C2, and the second round finished it.
-- Capture mode (`scan_en` 0, `test_mode` 1) has no constraints of its own and
-  was not signed off.
-- Release 1.1: the released full ECO round stops with RSZ-0074 on a released net
-  that the ECO does not touch (also on release 1.0's own database), so the ECO
-  runs only the released last round, and its slew and load are judged by
-  sign-off's electrical check alone (`signoff/pending`, `eco1_rounds`).
-- Release 1.1: `make signoff` at the run commit 7f92e11 exited 1 on the make
-  crash of the new-path report; the fix (8d754db) has not had a clean
-  `make signoff` of its own (`signoff/pending`, `eco1_clean_exit`).
-- The hand-off timing models carry no on-chip variation and cover functional
-  mode only, and the abstract leaves the strip along the south boundary below
-  the block's shapes unobstructed (integration notes, section 11).
+- Capture mode runs at the shift clock only; no at-speed capture is signed off.
+  Its removal margin of `rst_core_n` at the core reset synchroniser is +0.003 ns
+  at the fast corner (run R3).
+- The hand-off timing models carry no on-chip variation: the chip adds the
+  derate and the input-check margin that each model's header states
+  (integration notes, section 14.3), a margin checked on 12 input checks in
+  functional mode at the slow corner only. The abstract leaves the strip along
+  the south boundary below the block's shapes unobstructed (section 11).
 - `signoff`'s port-register skew, insertion delay and utilization figures stand
   in for own scripts, because the command measures them.
