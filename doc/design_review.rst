@@ -206,7 +206,7 @@ alone, to a reviewer who had no part in them. The table lists the findings.
      - The hierarchy-kept synthesis is run H1 in the run records.
      - run records
 
-3 ECO 1 Findings
+4 ECO 1 Findings
 ================
 
 Section 10 of the plan (saturation status, release 1.1) was reviewed in the same
@@ -269,3 +269,62 @@ fix and the test or run that covers it.
      - run R2: frozen 4 of 4 (pins, pin order, outline, placement), goals
        ``cells_moved`` 0; 0 released cells moved, removed or resized, also
        after the released ECO round (runs X2 and X3 alike)
+
+5 Release 2.0 Findings
+======================
+
+Section 12 of the plan (release 2.0, the compact derivative) was reviewed by one
+reviewer with the requirements and the plan only, who worked its budgets through
+with numbers. The table lists each finding with its fix and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - On release 1.2 the removal of ``rst_core_n`` at the core reset
+       synchroniser passed by 0.003 ns at the fast corner (run R3), and the
+       flow repaired hold with the functional constraints only. A new clock
+       tree and new pin places can move the insertion delay at those stages by
+       more than 3 ps, and the capture sign-off then fails with no step to
+       repair it.
+     - medium
+     - Hold repair after the clock tree and after routing also loads the
+       capture constraints at the fast corner, and the stage-margin check
+       reports the capture removal (specification 12.7).
+     - capture removal at the fast corner, with its path, in the sign-off of
+       release 2.0
+   * - D2
+     - Two flow chains at 8 threads need 16 of the 15 cores, and release 1.x
+       repeats its results exactly only at its recorded 8 threads, so a split
+       that lowers its count can break its record of 18 of 18 figures.
+     - medium
+     - Release 1.x keeps 8 threads and release 2.0 runs at 6, which leaves one
+       core free. A changed shared script is checked against the floorplan and
+       placement databases of release 1.x before a full run.
+     - record comparison of the release run for release 1.x, 18 of 18; byte
+       comparison of its floorplan and placement databases
+   * - D3
+     - At 1.5:1 with the margins of release 1.0, 314 rows give a die of
+       2,177,861 um2 and 315 rows one above the 2,180,000 um2 ceiling. An
+       outline derived again from a synthesis 1% larger would have crossed it.
+     - low
+     - The outline is fixed now at 1,780.32 x 1,186.92 um of core, the die
+       goal holds the die between 2,175,000 and 2,180,000 um2, and
+       utilization is measured within 57% to 63% (specification 12.1).
+     - die goal at sign-off; utilization in the floorplan check
+   * - D4
+     - Placeable area falls by a factor of 1.25 with the same cells and
+       activity, so the static drop rises by about that factor at the same
+       strap pitch. The 3% limit would fail if the drop of release 1.x were
+       above 2.4%.
+     - low
+     - None. Release 1.x measured 0.119% per rail (run R3), so about 0.15% is
+       expected (specification 12.5).
+     - IR check in the sign-off of release 2.0

@@ -105,7 +105,8 @@ Unused bits read as 0. c runs from 0 to 7.
   is the synchronised sticky overrun flag. STATUS.SATURATED is the synchronised
   sticky saturation flag of release 1.1 (section 3.1).
 * ID tells the releases apart: 0x5743_0001 is release 1.0 and 0x5743_0002 is
-  release 1.1.
+  release 1.1. Release 2.0, the compact layout of the block specification
+  (section 12), keeps this interface unchanged, its ID included.
 * DROPS counts dropped drive samples, saturating at 65,535. A write of any value
   clears the count, the overrun flag and the saturation flag.
 * CAVITY c holds the delay d (1 to 255) and round trip r (1 to 32) of cavity c,

@@ -784,3 +784,201 @@ typical and fast corners, generated from the signed-off layout and its
 extracted parasitics, and a standalone constraint file for each mode and
 corner. Each model states whether the 5% early and late derates of the
 constraints are inside its arcs, and what the chip must add.
+
+12 Release 2.0: Compact Derivative
+==================================
+
+Release 2.0 is a derivative of release 1.2 for the next chip of the instrument
+line, which has less room for the emulator. It keeps the function, the ID
+(0x5743_0002), the pins, the clocks, the modes (functional, shift and capture)
+and the constraint files of release 1.2, and it is laid out anew on a smaller
+outline. The interface does not change, and the interface specification
+(Woodruff-CEM Interface Specification) applies to release 2.0 unchanged.
+Release 1.2 stays as released and is still built.
+
+Release 2.0 is built from the RTL of release 1.0 with the patch series of ECO 1
+applied to a copy, and synthesised with the released settings. Its netlist is
+therefore the one that ECO 1 resynthesises (section 10.5). Releases 1.0 to 1.2
+share one layout, which is called release 1.x below.
+
+12.1 Outline
+------------
+
+The outline is sized by the sum of section 8.1, for 60% utilization. The
+standard-cell area is the 694,946 um2 of release 1.0 (section 8.1) plus the cells
+added by ECO 1. The table gives the sum.
+
+=====================================================  ============
+item                                                   area (um2)
+=====================================================  ============
+SRAMs (section 8.1)                                    565,764
+standard cells after scan and global placement, about  696,500
+total                                                  1,262,300
+core at 60%                                            2,103,800
+=====================================================  ============
+
+At 1.5:1 the core is sqrt(2,103,800 / 1.5) = 1,184.3 um high, rounded up to 314
+rows of 3.78 um (1,186.92 um). The width is 1.5 times that height, which is
+3,709 sites of 0.48 um (1,780.32 um). The core is therefore 1,780.32 x 1,186.92
+um (2,113,097 um2). With the margins of release 1.0 on each side, 21 sites
+(10.08 um) and 3 rows (11.34 um), the die is 1,800.48 x 1,209.60 um
+(2,177,861 um2), 13% below the 2,499,937 um2 of release 1.x.
+
+The sign-off limits hold the die area between 2,175,000 and 2,180,000 um2. One
+more row, with the width kept at 1.5:1 (3,721 sites), would give a die of
+2,191,655 um2, above that ceiling. The outline is therefore fixed now, before
+the first placement, because the RTL is already frozen and a new derivation from
+a slightly larger measurement would add that row.
+
+Utilization is measured as section 8.1 defines it and must stay within 57% to
+63%. On a core of 2,113,097 um2 with 565,764 um2 of SRAMs, that band holds
+638,700 to 765,500 um2 of standard cells, and the estimate of 696,500 um2 gives
+59.7%. The first placement of release 2.0 (run K1 in the run records) measured
+694,124 um2 of standard cells after scan and global placement, which gives 59.6%.
+
+12.2 Macro placement
+--------------------
+
+The arrangement of section 8.2 is kept, because it follows the data flow. The
+waveguide SRAMs and the klystron table stand 60 um from the west edge, as on
+release 1.x, and the circulators 60 um from the east edge. Places are core x
+coordinates in um, and the orientations are those of section 8.2.
+
+======================================  =======================================  ======
+macro                                   place                                    orient
+======================================  =======================================  ======
+pipeline 0 waveguide                    north edge, x 60 to 762.83               R0
+pipeline 0 circulator                   north edge, x 1,017.49 to 1,720.32       R0
+pipeline 1 waveguide                    south edge, x 60 to 762.83               MX
+pipeline 1 circulator                   south edge, x 1,017.49 to 1,720.32       MX
+pipeline 0 coefficients                 above the centre line, x 736.5 to        MX
+                                        1,520.98
+pipeline 1 coefficients                 below the centre line, x 736.5 to        R0
+                                        1,520.98
+klystron table                          above the centre line, x 60 to 476.64    R0
+======================================  =======================================  ======
+
+The north gap between the waveguide and the circulator runs from x 762.83 to
+1,017.49. At 254.66 um it is narrower than the 382 um of release 1.x, and it
+holds the north pins (section 12.4).
+
+The coefficient pair stands back to back on the centre line, 10 um apart under
+a hard placement blockage as in section 8.2. Its place is derived along the
+centre line. The west margin, the klystron table and its halo end at x 516.64.
+The pair and its two side halos take 864.48 um, which leaves 399.2 um of the
+width, against 526.88 um on release 1.x. That room is shared between the
+klystron logic west of the pair and the east ends of the pipelines in the
+proportion of release 1.x (237.36 to 289.52 um). The west share is 179.84 um,
+which puts the pair at x 736.48, rounded to 736.5. The pair then spans x 736.5
+to 1,520.98, with 179.86 um on its west and 219.34 um on its east.
+
+12.3 Halos and edge distances
+-----------------------------
+
+Every macro has a 40 um halo on each edge, except the 10 um between the pinless
+edges of the coefficient pair. The signal pins of each SRAM (up to 368 on the
+two-port SRAM) are on one long edge. The halo keeps the pin field of that edge
+free for the escape routes and for the hold buffers that the SRAM inputs need. A
+placement blockage over the halo keeps global placement out of it.
+
+The edge SRAMs are flush with the north and south core edges, to avoid leaving
+behind them a strip of rows too narrow for taps (rows under 14 um get no tap
+cell). The side distance of 60 um leaves a 20 um strip of full rows between the
+halo of each corner SRAM and the side edge of the core. The strip holds taps and
+carries routes along the edge past the corner SRAMs.
+
+Halos and edge distances are narrowed only where a report shows that the room is
+needed. None has been narrowed.
+
+12.4 Pins
+---------
+
+Pin places are in core coordinates. North pins are on Metal4, and east and west
+pins on Metal3. The table gives the pin groups.
+
+================  ==================  =====  ================================  ==================
+edge              pins                count  place                             least spacing
+================  ==================  =====  ================================  ==================
+north             AHB-Lite, clocks,   112    x 772.83 to 1,007.49              1.92 um (4 Metal4
+                  reset, scan, test                                            tracks)
+east, north half  ``emu0_*``          100    from 10 um above the centre line  2.10 um (5 Metal3
+                                             to the north-east circulator's    tracks)
+                                             halo
+east, south half  ``emu1_*``          100    from the south-east circulator's  2.10 um (5 Metal3
+                                             halo to 10 um below the centre    tracks)
+                                             line
+west              ``drive_*``         33     from 140 um to 10 um below the    2.10 um (5 Metal3
+                                             centre line, as on release 1.x    tracks)
+================  ==================  =====  ================================  ==================
+
+The 112 north pins are 91 AHB-Lite, 3 clock and reset, and 18 scan and test
+pins. They stand 10 um inside the north gap on each side. At four tracks the
+span of 234.66 um gives 122 places for the 112 pins. The 2 um rule of release
+1.x rounds up to five tracks (2.40 um), which would give only 97 places in that
+span. In run K1 the north pins span x 773.76 to 1,006.08. The channel below them
+runs south between the halos of the two north SRAMs, from x 802.83 to 977.49
+(174.66 um).
+
+Each half of the east edge has 406.5 um between the halo of its corner SRAM and
+the point 10 um from the centre line, about 813 um in all. The 100 pins of a
+half need 208 um of it at 2.10 um.
+
+12.5 Power grid
+---------------
+
+The structure, widths and pitches of the grid are those of section 8.4 (Metal1
+rails, Metal5 straps over the SRAMs, and TopMetal1 straps every 75.6 um as the
+supply pins). On the new outline the TopMetal1 straps stand at the same die x
+places as on release 1.x, with a strap at each edge. The IR analysis feeds the
+grid where the chip's TopMetal2 straps cross them, taken west to east every
+75.6 um for each supply and the two supplies half a pitch apart. The table gives
+the places in die coordinates (um) and the feed points.
+
+======  ======================  =======================  ===========  ===========
+supply  TopMetal1 straps, x     TopMetal2 feed rows, y   feed points  release 1.x
+======  ======================  =======================  ===========  ===========
+VDD     61.48 + 75.6 k          30.24 + 75.6 k           381          439
+VSS     23.68 + 75.6 k          68.04 + 75.6 k           364          442
+======  ======================  =======================  ===========  ===========
+
+The chip's grid must feed the block at least this densely. The same cells and
+activity sit on less placeable area. The core area less the macros and their
+halos falls from about 1.55 to 1.24 mm2, so the current per unit of placeable
+area rises by about 1.25. Release 1.2 measured a worst static drop of 0.119% per
+rail (run R3), and about 0.15% is expected on release 2.0 against the limit of
+3%.
+
+12.6 Scan chains
+----------------
+
+The scan chains are inserted and balanced afresh by the rules of section 7, with
+7 chains in the core domain and 1 in the fabric domain. Run K1 stitched seven
+chains of about 510 flops each on ``clk_core`` and one of 98 flops on
+``clk_fabric``.
+
+12.7 Timing, test and sign-off
+------------------------------
+
+Every target of release 1.x applies to release 2.0. These are the clocks and
+their uncertainties with 5% OCV, the port budgets, the stage margins of section
+9 after placement and after the clock tree, hold at the fast corner, the static
+drop of 3% per rail, the RC correlation on the 500 worst routed setup paths, and
+DRC and LVS.
+
+Hold repair after the clock tree and after routing, at global routing and in the
+ECO rounds, also loads the capture constraints at the fast corner. Recovery and
+removal of ``rst_core_n`` through the test bypass therefore get margin by design.
+On release 1.2 the removal at the core reset synchroniser passed by 0.003 ns at
+the fast corner (run R3) only by chance, because hold was repaired with the
+functional constraints alone. The stage-margin check reports the capture removal
+with its path.
+
+Congestion is the main risk of the denser floor, where the standard-cell density
+after the clock tree rises from about 51% on release 1.x to about 64%. The
+floorplan is therefore judged at global routing, by the overflow, which must be
+0, the usage of each layer and the congestion map.
+
+Release 2.0 is signed off at its own level, ``woodruff_cem_compact``, with a
+configuration of its own. It holds the limits of release 1.2 with the die goal
+of the compact outline (section 12.1). It has no frozen table, because release
+2.0 is a new layout and not an ECO.
