@@ -4,13 +4,29 @@
 
 SHELL        := /bin/bash
 PROJECT_ROOT := $(abspath .)
-BUILD        := $(PROJECT_ROOT)/build/flow
+
+# Release 1.x's layout, or the compact derivative of release 2.0, which has
+# build folders, settings and a sign-off configuration of its own. The
+# derivative's own checks read the patched copy of ECO 1.
+VARIANT ?= release
+ifeq ($(VARIANT),compact)
+OUT            := $(PROJECT_ROOT)/build/compact
+BUILD          := $(OUT)
+SIGNOFF_CONFIG := signoff/woodruff_cem_compact.toml
+CHECK_DESIGN   := $(PROJECT_ROOT)/build/eco1/src/design.json --root $(PROJECT_ROOT)
+else
+OUT            := $(PROJECT_ROOT)/build
+BUILD          := $(OUT)/flow
+SIGNOFF_CONFIG := signoff/woodruff_cem.toml
+CHECK_DESIGN   := design.json
+endif
+
 RESULTS      := $(BUILD)/results
 LOGS         := $(BUILD)/logs
 REPORTS      := $(BUILD)/reports
 STAMPS       := $(BUILD)/stamps
 
-export PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+export PLATFORM_DIR := $(PROJECT_ROOT)/build/flow/platform/ihp-sg13g2
 export NUM_CORES    ?= 8
 export TMPDIR       ?= /tmp
 export PROJECT_ROOT RESULTS LOGS REPORTS
@@ -24,12 +40,12 @@ ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_OUT := $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 SDC_FILES   := constraints/woodruff_cem_func.sdc constraints/woodruff_cem_shift.sdc
-STAGE_TCL   := flow/load.tcl flow/report.tcl
+STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -53,8 +69,11 @@ platform_SETTINGS = $(FLOW_HOME)
 
 platform: $(PLATFORM_DIR)/settings.tcl
 
+# The derivative reads the set-up that release 1.x's build made
+ifneq ($(VARIANT),compact)
 $(PLATFORM_DIR)/settings.tcl: $(STAMPS)/platform.md5
 	python3 flow/platform/make_platform.py --stock $(FLOW_HOME)/platforms/ihp-sg13g2 --out $(PLATFORM_DIR)
+endif
 
 # ============================================================================
 # Synthesis
@@ -66,12 +85,15 @@ synth_SETTINGS = $(VERILOG_FILES) $(VERILOG_TOP_PARAMS) $(SYNTH_HDL_FRONTEND) $(
 
 synth: $(RESULTS)/1_synth.v
 
+# The derivative takes the netlist of ECO 1's synthesis (compact.mk)
+ifneq ($(VARIANT),compact)
 $(RESULTS)/1_synth.v: $(PLATFORM_DIR)/settings.tcl $(STAMPS)/synth.md5
 	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth
 	set -o pipefail; /usr/bin/time -f 'synth %e s' $(ORFS) synth 2>&1 | tail -n 40
 	cp $(ORFS_OUT)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/1_synth_stat.txt
+endif
 
 # ============================================================================
 # Floorplan and power grid
@@ -80,6 +102,7 @@ $(RESULTS)/1_synth.v: $(PLATFORM_DIR)/settings.tcl $(STAMPS)/synth.md5
 floorplan_INPUTS   = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl \
                      $(STAGE_TCL) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
 floorplan_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(COEFFICIENT_GAP) \
+                     $(MACRO_X_WEST) $(MACRO_X_EAST) $(MACRO_X_COEFFICIENT) $(NORTH_PIN_SPAN) $(PIN_DISTANCE) \
                      $(CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
 pdn_INPUTS         = $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_TCL) $(PLATFORM_DIR)/pdn.tcl
 
@@ -94,7 +117,7 @@ $(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/pdn.md5
 
 # The IR analysis feeds the grid at the chip's TopMetal2 crossings, written
 # into an include of the sign-off configuration that is committed
-POWER_SOURCES := $(PROJECT_ROOT)/signoff/woodruff_cem.power.toml
+POWER_SOURCES := $(PROJECT_ROOT)/$(SIGNOFF_CONFIG:.toml=.power.toml)
 
 power-sources: $(RESULTS)/2_2_pdn.odb
 	POWER_SOURCES=$(POWER_SOURCES) $(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log | grep -E '^(power_sources|Error)'
@@ -105,10 +128,10 @@ power-sources: $(RESULTS)/2_2_pdn.odb
 # ============================================================================
 
 global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(SDC_FILES)
-global_place_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
+global_place_SETTINGS = $(PLACE_DENSITY) $(PLACE_PADDING) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
                         $(MAX_UTILIZATION_REPAIR) $(MACRO_HALO) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
-detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR)
+detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING)
 
 place: $(RESULTS)/3_2_detail_place.odb
 
@@ -129,7 +152,7 @@ endef
 # ============================================================================
 
 cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR) \
+cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
                $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 
 cts: $(RESULTS)/4_1_cts.odb
@@ -142,7 +165,7 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 # ============================================================================
 
 global_route_INPUTS   = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-global_route_SETTINGS = $(SETUP_MARGIN_GRT) $(HOLD_SLACK_MARGIN) $(MAX_UTILIZATION_REPAIR) \
+global_route_SETTINGS = $(SETUP_MARGIN_GRT) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
                         $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
 detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) $(SDC_FILES)
 
@@ -203,17 +226,17 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
 # those parasitics. Cells that a round adds are timed on estimates until the
 # next extraction, so a second full round settles what the first one moved,
 # and a last round only resizes. Its database is the one that sign-off judges.
-ECO_INPUT = $(PROJECT_ROOT)/build/signoff/eco_$(1)/parasitics
+ECO_INPUT = $(OUT)/signoff/eco_$(1)/parasitics
 
 eco_INPUTS   = flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
-eco_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
-               $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(TYP_LIB_FILES)
+eco_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CAPTURE_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
+               $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) $(TYP_LIB_FILES)
 
 eco: $(RESULTS)/7_3_eco.gds
 
 $(call ECO_INPUT,%)/.done: $(RESULTS)/%.odb $(STAMPS)/eco_parasitics_%.md5
 	@rm -f $@
-	set -o pipefail; signoff run signoff/woodruff_cem.toml --only parasitics -D stage=$* --out $(dir $(call ECO_INPUT,$*)) 2>&1 \
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=$* --out $(dir $(call ECO_INPUT,$*)) 2>&1 \
 	  | tee $(LOGS)/eco_parasitics_$*.log | tail -n 3
 	@grep -q '^PASS  parasitics' $(LOGS)/eco_parasitics_$*.log
 	@touch $@
@@ -266,7 +289,7 @@ check-floorplan-faults: $(CHECK_DB)
 
 early: $(CHECK_DB)
 	@mkdir -p $(LOGS)
-	set -o pipefail; signoff run signoff/woodruff_cem.toml --early $(CHECK_DB) 2>&1 | tee $(LOGS)/signoff_early.log | tail -n 40
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB) 2>&1 | tee $(LOGS)/signoff_early.log | tail -n 40
 
 # Every check runs, and the target fails if any of them failed
 ci-flow: $(RESULTS)/3_1_global_place.odb
@@ -306,7 +329,7 @@ CI_OUT := $(PROJECT_ROOT)/build/ci
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for part in function eco1 flow; do \
+	for part in function eco1 flows; do \
 	  if $(MAKE) --no-print-directory ci-$$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -324,8 +347,11 @@ ci-function:
 # Own layout checks
 # ============================================================================
 
+# The capture removal is read from the last stage of each step that repairs it
+CAPTURE_STAGES := 4_1_cts 5_1_grt 7_3_eco
+
 stage-margins:
-	REPORTS=$(REPORTS) tclsh flow/check_stage_margins.tcl
+	REPORTS=$(REPORTS) CAPTURE_STAGES="$(CAPTURE_STAGES)" tclsh flow/check_stage_margins.tcl
 
 RC_TABLE  := $(BUILD)/rc_correlation/paths.txt
 RC_PROBES := $(BUILD)/rc_fit
@@ -362,7 +388,7 @@ run-table:
 .PHONY: scan-sim scan-sim-faults
 
 SCAN_DB  ?= $(RESULTS)/3_2_detail_place.odb
-SCAN_SIM := $(PROJECT_ROOT)/build/scan_sim
+SCAN_SIM := $(OUT)/scan_sim
 
 scan-sim:
 	tests/scan_sim.sh --db $(SCAN_DB) --out $(SCAN_SIM) --core $(SCAN_CHAINS_CORE) --fabric $(SCAN_CHAINS_FABRIC)
@@ -386,13 +412,13 @@ scan-sim-faults: scan-sim
 
 .PHONY: xcheck xcheck-faults
 
-XCHECK         := $(PROJECT_ROOT)/build/xcheck
+XCHECK         := $(OUT)/xcheck
 XCHECK_NETLIST ?= $(RESULTS)/1_synth.v
 
 # RTL, then the synthesized netlist with the kit's cell models
 xcheck:
 	status=0; \
-	tests/xcheck.sh --design design.json --out $(XCHECK)/rtl || status=1; \
+	tests/xcheck.sh --design $(CHECK_DESIGN) --out $(XCHECK)/rtl || status=1; \
 	tests/xcheck.sh --netlist $(XCHECK_NETLIST) --out $(XCHECK)/netlist || status=1; \
 	exit $$status
 
@@ -402,12 +428,19 @@ xcheck-faults:
 	! tests/xcheck.sh --design design.json --root $(XCHECK)/faults --out $(XCHECK)/faults > $(XCHECK)/faults/xcheck.log 2>&1
 	grep -E '^xcheck: emu[01]_valid = ' $(XCHECK)/faults/xcheck.log
 
-# ECO 1 on the released layout
-include flow/eco1.mk
-
 # ============================================================================
 # Sign-off
 # ============================================================================
+
+SIGNOFF_OUT := $(OUT)/signoff/full
+OWN_CHECKS  := scan-sim xcheck gate-check stage-margins rc-correlation check-floorplan
+RECORD      ?= 0
+SIGNOFF_ARGS = $(if $(filter 1,$(RECORD)),--record)
+
+ifneq ($(VARIANT),compact)
+
+# ECO 1 on the released layout
+include flow/eco1.mk
 
 # Rebuilds release 1.0's layout to GDS through its ECO rounds, runs every own
 # check on it, then the sign-off command, whose planted faults use what the own
@@ -416,19 +449,14 @@ include flow/eco1.mk
 # part runs, and the target fails if any of them failed.
 # The run is compared with runs/signoff.csv, and RECORD=1 writes that file
 # from this run in its place.
-SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/full
-OWN_CHECKS  := scan-sim xcheck gate-check stage-margins rc-correlation check-floorplan
-RECORD      ?= 0
-SIGNOFF_ARGS = $(if $(filter 1,$(RECORD)),--record)
-
-.PHONY: signoff
+.PHONY: release-signoff
 # ECO 1's layout is built beside release 1.0's checks. Its make treats what
 # release 1.0 and the resynthesis built as done, so that the two makes never
 # write the same stamp.
 ECO1_BESIDE := -o $(RESULTS)/7_3_eco.odb -o $(RESULTS)/7_3_eco.gds -o $(ECO1_RESULTS)/1_synth.v \
                -o $(PLATFORM_DIR)/settings.tcl -o $(ECO1_DESIGN)
 
-signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
+release-signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
 	@mkdir -p $(LOGS) $(ECO1_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory $(ECO1_BESIDE) $(ECO1_DB).gds > $(ECO1_LOGS)/layout.log 2>&1 & layout=$$!; \
@@ -445,17 +473,20 @@ signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
 	  HANDOFF_CONFIG=signoff/woodruff_cem_eco1.toml || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 
+endif
+
 # ============================================================================
 # Datapath clock gating
 # ============================================================================
 
 .PHONY: gate-check
 
-GATE_CHECK := $(PROJECT_ROOT)/build/gate_check
+GATE_CHECK := $(OUT)/gate_check
 
 # Counts the edges of each pipeline's gated datapath clock on the RTL, while
 # frozen, idle and in one pass
 gate-check:
-	tests/clock_gate_check.sh --design design.json --out $(GATE_CHECK)
+	tests/clock_gate_check.sh --design $(CHECK_DESIGN) --out $(GATE_CHECK)
 
 include flow/handoff.mk
+include flow/compact.mk

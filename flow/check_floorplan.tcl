@@ -36,7 +36,7 @@ proc overlaps {a b} {
 # utilization and the rails are judged on the cells' final rows
 if {[catch {check_placement} message]} {
   puts "NOTE  legalized in memory: $message"
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -global {*}[cell_padding]
   detailed_placement
 }
 
@@ -98,15 +98,18 @@ verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
 # ============================================================================
 
 # Expected place of each SRAM: core x offset (um), row and orientation
-set macro_plan {
-  {{u_klystron[./]u_table[./]u_macro}                                RM_IHPSG13_1P_512x32_c2_bm_bist 60   above  R0 S}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   top    R0 S}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1145 top    R0 S}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}     RM_IHPSG13_2P_256x32_c2_bm_bist 60   bottom MX N}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}    RM_IHPSG13_2P_256x32_c2_bm_bist 1145 bottom MX N}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  794  above  MX N}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}   RM_IHPSG13_1P_64x64_c2_bm_bist  794  below  R0 S}
-}
+set west        $::env(MACRO_X_WEST)
+set east        $::env(MACRO_X_EAST)
+set coefficient $::env(MACRO_X_COEFFICIENT)
+set macro_plan [list \
+  [list {u_klystron[./]u_table[./]u_macro}                              RM_IHPSG13_1P_512x32_c2_bm_bist $west        above  R0 S] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}   RM_IHPSG13_2P_256x32_c2_bm_bist $west        top    R0 S] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}  RM_IHPSG13_2P_256x32_c2_bm_bist $east        top    R0 S] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}   RM_IHPSG13_2P_256x32_c2_bm_bist $west        bottom MX N] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}  RM_IHPSG13_2P_256x32_c2_bm_bist $east        bottom MX N] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro} RM_IHPSG13_1P_64x64_c2_bm_bist  $coefficient above  MX N] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro} RM_IHPSG13_1P_64x64_c2_bm_bist  $coefficient below  R0 S] \
+]
 set centre [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set tolerance_dbu [expr {1.0 * $dbu}]
 

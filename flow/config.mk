@@ -50,6 +50,13 @@ export CORE_HEIGHT     = 1272
 export CORE_MARGIN     = 10
 export MACRO_HALO      = 40
 export COEFFICIENT_GAP = 10
+
+# SRAM places and the north pin span, in core x (um)
+export MACRO_X_WEST        = 60
+export MACRO_X_EAST        = 1145
+export MACRO_X_COEFFICIENT = 794
+export NORTH_PIN_SPAN      = 773 1135
+export PIN_DISTANCE        = 2
 export TARGET_UTILIZATION    = 52
 export UTILIZATION_TOLERANCE = 3
 
@@ -71,12 +78,14 @@ export SCAN_CHAINS_FABRIC = 1
 # ============================================================================
 
 export PLACE_DENSITY          = 0.60
+export PLACE_PADDING          = 1 1
 export REPAIR_SLEW_MARGIN     = 60
 export REPAIR_CAP_MARGIN      = 30
 export SETUP_MARGIN_PLACE     = clk_core 0.870 clk_fabric 2.0
 export SETUP_MARGIN_CTS       = clk_core 0.435 clk_fabric 1.0
 export SETUP_MARGIN_GRT       = clk_core 0.150 clk_fabric 0.5
 export HOLD_SLACK_MARGIN      = 0.08
+export CAPTURE_HOLD_MARGIN    = 0
 export MAX_UTILIZATION_REPAIR = 80
 
 # ============================================================================
@@ -88,3 +97,11 @@ export ECO_HOLD_MARGIN  = 0.06
 export ECO_CLOCK_SLEW   = 0.170
 export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 25
+
+# ============================================================================
+# Compact derivative
+# ============================================================================
+
+ifeq ($(VARIANT),compact)
+include $(PROJECT_ROOT)/flow/compact_config.mk
+endif

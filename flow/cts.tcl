@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/3_2_detail_place.odb
 source $platform_fastroute
 
@@ -157,7 +158,7 @@ foreach entry $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global {*}[cell_padding]
 detailed_placement
 estimate_parasitics -placement
 report_cts -out_file $reports/4_1_cts_tree.txt
@@ -191,6 +192,10 @@ repair_scan_hold 4_1_cts $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1 4
 repair_setup_with_margins $margins -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use
+if {$capture_hold} {
+  repair_capture_hold 4_1_cts $::env(CAPTURE_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+}
 
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 load_design $results/3_1_global_place.odb
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global {*}[cell_padding]
 detailed_placement
 optimize_mirroring
 

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 
 # The typical corner is loaded too, since clock pin slew is limited there
 set ::env(CORNERS) "slow fast typ"
+set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/$::env(ECO_FROM).odb
 source $platform_fastroute
 
@@ -26,6 +27,9 @@ foreach corner $::env(CORNERS) {
     error "eco: expected one $corner SPEF in $::env(ECO_PARASITICS), found [llength $files]"
   }
   read_spef -corner $corner [lindex $files 0]
+  if {$capture_hold && $corner eq "fast"} {
+    read_spef -corner $capture_scene [lindex $files 0]
+  }
 }
 report_corners $::env(ECO_TO)_before
 
@@ -146,6 +150,10 @@ if {$::env(ECO_KIND) eq "full"} {
 unset_dont_use $platform_hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 set_dont_use $platform_dont_use
+if {$capture_hold} {
+  repair_capture_hold $::env(ECO_TO) $::env(CAPTURE_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+}
 if {$::env(ECO_KIND) eq "full"} {
   # Timing repair takes parasitics from the routing once every net has wires,
   # as when no cell was added before it. This repair would then build its
@@ -174,7 +182,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global {*}[cell_padding]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

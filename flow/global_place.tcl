@@ -12,7 +12,8 @@ source $platform_fastroute
 # Global placement
 # ============================================================================
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+lassign $::env(PLACE_PADDING) pad_left pad_right
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left $pad_left -pad_right $pad_right
 
 # ============================================================================
 # SRAM capture registers

@@ -6,6 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
 set ::clock_tree_built 1
+set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/4_1_cts.odb
 
 # Metal2 to Metal5, with the capacity withheld mostly on Metal2
@@ -48,7 +49,11 @@ repair_setup_with_margins $::env(SETUP_MARGIN_GRT) -hold -hold_margin $::env(HOL
   -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 unset_clock_uncertainty -hold $sram_clocks
 set_dont_use $platform_dont_use
-set_placement_padding -global -left 1 -right 1
+if {$capture_hold} {
+  repair_capture_hold 5_1_grt $::env(CAPTURE_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION_REPAIR)
+}
+set_placement_padding -global {*}[cell_padding]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 

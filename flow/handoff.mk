@@ -5,7 +5,7 @@
 # The database folder has a name of its own. RESULTS given to a sub-make
 # would also rename the flow's targets, and two rules would then write the
 # same netlist.
-HANDOFF         ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF         ?= $(OUT)/handoff
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_STAGE   ?= 7_3_eco
 HANDOFF_CONFIG  ?= signoff/woodruff_cem.toml

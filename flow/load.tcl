@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(PLATFORM_DIR)/settings.tcl
+source $::env(PROJECT_ROOT)/flow/capture_hold.tcl
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
@@ -17,6 +18,10 @@ proc load_views {} {
   read_lef $platform_cell_lef
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
+  }
+  if {[info exists ::capture_hold] && $::capture_hold} {
+    define_mode_scenes
+    return
   }
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
@@ -76,6 +81,16 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# ============================================================================
+# Cell padding
+# ============================================================================
+
+# Free sites kept beside each cell in global and detailed placement
+proc cell_padding {} {
+  lassign $::env(PLACE_PADDING) left right
+  return [list -left $left -right $right]
 }
 
 # ============================================================================

@@ -6,22 +6,26 @@
 # MX north. Places are in core coordinates (um): the lower-left corner after
 # orientation, with "top" meaning flush with the core's upper edge.
 
-set macro_plan {
-  {{u_klystron[./]u_table[./]u_macro}
-      RM_IHPSG13_1P_512x32_c2_bm_bist  60    centre_above  R0}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  60    top           R0}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  1145  top           R0}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  60    bottom        MX}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro}
-      RM_IHPSG13_2P_256x32_c2_bm_bist  1145  bottom        MX}
-  {{g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}
-      RM_IHPSG13_1P_64x64_c2_bm_bist   794   centre_above  MX}
-  {{g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro}
-      RM_IHPSG13_1P_64x64_c2_bm_bist   794   centre_below  R0}
-}
+set west        $::env(MACRO_X_WEST)
+set east        $::env(MACRO_X_EAST)
+set coefficient $::env(MACRO_X_COEFFICIENT)
+
+set macro_plan [list \
+  [list {u_klystron[./]u_table[./]u_macro} \
+        RM_IHPSG13_1P_512x32_c2_bm_bist  $west         centre_above  R0] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_waveguide_ram[./]u_macro} \
+        RM_IHPSG13_2P_256x32_c2_bm_bist  $west         top           R0] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_circulator_ram[./]u_macro} \
+        RM_IHPSG13_2P_256x32_c2_bm_bist  $east         top           R0] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_waveguide_ram[./]u_macro} \
+        RM_IHPSG13_2P_256x32_c2_bm_bist  $west         bottom        MX] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_circulator_ram[./]u_macro} \
+        RM_IHPSG13_2P_256x32_c2_bm_bist  $east         bottom        MX] \
+  [list {g_pipeline\[0\][./]u_pipeline[./]u_coefficient_ram[./]u_macro} \
+        RM_IHPSG13_1P_64x64_c2_bm_bist   $coefficient  centre_above  MX] \
+  [list {g_pipeline\[1\][./]u_pipeline[./]u_coefficient_ram[./]u_macro} \
+        RM_IHPSG13_1P_64x64_c2_bm_bist   $coefficient  centre_below  R0] \
+]
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]

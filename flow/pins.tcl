@@ -43,7 +43,8 @@ set_io_pin_constraint -pin_names [ports_matching {emu1_*}] \
   -region [edge_span right [expr {$macro_depth + $halo}] [expr {$middle - 10}] $core_y]
 
 # Host, clocks, resets and scan, north edge between the pipeline 0 SRAMs
+lassign $::env(NORTH_PIN_SPAN) north_first north_last
 set_io_pin_constraint -pin_names [ports_matching {ahb_* clk_* rst_* scan_* test_mode}] \
-  -region [edge_span top 773 1135 $core_x]
+  -region [edge_span top $north_first $north_last $core_x]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -corner_avoidance 0
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $::env(PIN_DISTANCE) -corner_avoidance 0

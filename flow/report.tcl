@@ -58,17 +58,22 @@ proc report_stage {stage margins} {
 # Repair with stage margins
 # ============================================================================
 
-proc setup_uncertainty {clock} {
+# Setup or hold uncertainty of a clock, in the mode of the command scene
+proc clock_uncertainty {kind clock} {
   close [file tempfile file .sdc]
   write_sdc -no_timestamp $file
   set text [exec cat $file]
   file delete $file
-  set pattern {^set_clock_uncertainty -setup (\S+) (?:\[get_clocks \{)?CLOCK(?:\}\])?\s*$}
-  set pattern [string map [list CLOCK $clock] $pattern]
+  set pattern {^set_clock_uncertainty -KIND (\S+) (?:\[get_clocks \{)?CLOCK(?:\}\])?\s*$}
+  set pattern [string map [list KIND $kind CLOCK $clock] $pattern]
   if {![regexp -line $pattern $text -> value]} {
-    error "no setup uncertainty on $clock"
+    error "no $kind uncertainty on $clock"
   }
   return $value
+}
+
+proc setup_uncertainty {clock} {
+  return [clock_uncertainty setup $clock]
 }
 
 # Each clock's stage margin is added to its setup uncertainty while timing is
