@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image congestion-map run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -313,6 +313,24 @@ image: $(IMAGE_DB) flow/layout_image.py
 	  -rd "lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd image=$(IMAGE_PNG) >> $(LOGS)/image.log 2>&1
 	@test -s $(IMAGE_PNG)
+
+CONGESTION_DB  ?= $(RESULTS)/5_1_grt.odb
+CONGESTION_PNG ?= runs/woodruff_cem_congestion.png
+CONGESTION_DIR := $(BUILD)/congestion
+OPENROAD_GUI   := openroad -gui -no_init -exit -threads $(NUM_CORES)
+
+# The database is tested rather than named as a prerequisite, because its rule
+# would rerun the stages. Without -exit a failing script leaves the GUI waiting.
+congestion-map: flow/congestion_map.tcl flow/congestion_map.py
+	@test -f $(CONGESTION_DB) || { echo "congestion-map: no database $(CONGESTION_DB)"; exit 1; }
+	@mkdir -p $(CONGESTION_DIR) $(LOGS) $(dir $(CONGESTION_PNG))
+	@rm -f $(CONGESTION_DIR)/routing.csv $(CONGESTION_DIR)/srams.txt
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_DIR=$(CONGESTION_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_GUI) flow/congestion_map.tcl < /dev/null > $(LOGS)/congestion_map.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/congestion_map.log; exit 1; }
+	set -o pipefail; python3 flow/congestion_map.py $(CONGESTION_DIR)/routing.csv $(CONGESTION_DIR)/srams.txt \
+	  $(CONGESTION_PNG) 2>&1 | tee -a $(LOGS)/congestion_map.log
+	@test -s $(CONGESTION_PNG)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/orfs

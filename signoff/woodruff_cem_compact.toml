@@ -150,3 +150,11 @@ name    = "datapath_gate_open"
 build   = "patch -p1 -d build/eco1/src < tests/cases/faults/datapath_gate_open.patch"
 command = "make --no-print-directory gate-check VARIANT=compact"
 says    = "gate_check: pipeline 0 datapath clock runs frozen after reset"
+
+# The capture removal that the flow repairs, read by the stage-margin check
+[[fault]]
+name    = "capture_removal_short"
+build   = "sed -i -E 's/ [0-9.]+ ns$/ -0.010 ns/' build/compact/reports/7_3_eco_capture_removal.txt"
+command = "make --no-print-directory stage-margins VARIANT=compact"
+says    = "capture removal  -0.010 ns"
+needs   = ["build/compact/reports/7_3_eco_capture_removal.txt"]
