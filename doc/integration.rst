@@ -20,9 +20,9 @@ The function, the ports and the register map are given in the block
 specification (Woodruff-CEM RF Plant Emulator) and the interface specification
 (Woodruff-CEM Interface Specification). Every figure below names the run that
 produced it, as recorded in the run records (Woodruff-CEM Runs). Run C2 is the
-release run, a ``make signoff`` from a clean checkout of the released commit.
-Coordinates are block coordinates in um, with the origin at the lower-left
-corner of the block boundary.
+release run of release 1.0, and sections 13 and 14 name the runs of the later
+releases. Coordinates are block coordinates in um, with the origin at the
+lower-left corner of the block boundary.
 
 The table gives the main data of the block.
 
@@ -39,7 +39,19 @@ power, run C2            23.6 mW on the sustained workload at the typical corner
                          (clock network 9.2 mW, SRAMs 2.4 mW)
 =======================  =====================================================
 
-The outline is fixed at RTL freeze (block specification, section 8.1).
+The outline is fixed at RTL freeze (block specification, section 8.1). The RTL
+was frozen at commit 973c3e0, with this outline in the flow and the
+specification, and a later RTL change needs a reason from a report, a review or
+a failing test. One change has been made since. Commit 144d926 accepts a drive
+32 cycles after the last accepted sample, from finding C5 of the review of the
+changed plan (Woodruff-CEM Design Review, section 3).
+
+Release 1.0 is commit 70f9494, built by run C2 from commit df5af75, whose flow,
+constraint and RTL inputs are the same. C2 is one ``make signoff RECORD=1`` on a
+fresh clone with an empty HOME at 8 threads, which ran synthesis to GDS, three
+ECO rounds, every own check, the full sign-off run and the hand-off views, and
+ended SIGNOFF PASS (record 2.13 of the run records). The later releases are
+ECO 1 on release 1.0's routed layout.
 
 2 Pins
 ======
@@ -699,6 +711,19 @@ order, the outline, the macros and every placed cell of release 1.0 are
 unchanged, so the abstract, the pin placement and the power connection above
 hold for both releases.
 
+Release 1.0's RTL, reference model and testbench stay locked. The change is the
+patch series in ``eco/``, which ``make eco1-src`` applies to a copy under
+``build/eco1/src``, synthesised with the released settings. The layout scripts
+in ``flow/eco1/`` copy the cones of the new and changed registers from that
+netlist into release 1.0's final database ``7_3_eco``, then place, stitch and
+route them incrementally (stages ``8_1`` to ``8_4``). In release 1.1 the
+layout ends with the released last ECO round (setup by resizing, and hold) and
+fill (``9_1_eco``), because the full round stopped with RSZ-0074 on a released
+net that the ECO does not touch. ECO 1 is signed off with a configuration of
+its own, with release 1.0's limits, goals of its own and a frozen table.
+Release 1.1 is commit 7f92e11, built and signed off by run R2 (record 2.17 of
+the run records).
+
 13.1 Register changes
 ---------------------
 
@@ -766,17 +791,26 @@ models and constraints are release 1.1's.
 ==============
 
 Release 1.2 keeps the function, the ID, the pins and the outline of release
-1.1. ECO 1 now ends with the released full ECO round, which in run R3 upsized
-one of ECO 1's own cells and added one antenna diode; no cell of release 1.0
-changed. The release adds a signed-off scan capture mode and timing models of
-every mode.
+1.1. It adds a scan capture mode, signed off with ECO 1's configuration at the
+slow, typical and fast corners, and timing models of every mode. Release 1.2 is
+commit ba02c41, built and signed off by run R3 (record 2.19 of the run
+records).
+
+ECO 1 now ends with the released full ECO round. In release 1.1 that round
+stopped with RSZ-0074, because timing repair switches a fully routed round to
+routed parasitics, and the next slew and load repair then builds each net's
+tree from global routes that the round never loads. ECO 1's round now keeps
+placement trees for that repair, and release 1.0's rounds are unchanged
+(record 2.18). In run R3 the round upsized one of ECO 1's own cells and added
+one antenna diode, and no cell of release 1.0 changed.
 
 14.1 Capture mode
 -----------------
 
-The table gives the pin settings of capture mode. The block specification,
-section 11.1, gives the mode and the assumption that the test program pulses
-one clock in a capture cycle.
+Capture mode is constrained by ``constraints/woodruff_cem_capture.sdc``. The
+table gives its pin settings. The block specification, section 11.1, gives the
+mode and the assumption that the test program pulses one clock in a capture
+cycle.
 
 =====================================  =========================================
 pin                                    capture mode
