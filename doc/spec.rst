@@ -890,6 +890,12 @@ carries routes along the edge past the corner SRAMs.
 Halos and edge distances are narrowed only where a report shows that the room is
 needed. None has been narrowed.
 
+Placement keeps one free site between neighbouring cells, where release 1.x
+keeps two. With two, the padded cells take 77% of the area outside the macros
+and halos (61.5% on release 1.x), and the buffers of the clock tree and of
+repair then find no room without moving their neighbours far. With one, the
+share is 68.5% (runs K1 and K2 in the run records).
+
 12.4 Pins
 ---------
 
