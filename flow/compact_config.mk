@@ -41,3 +41,7 @@ export PLACE_PADDING = 0 1
 # Hold repair also times the capture mode at the fast corner, and repairs the
 # removal of rst_core_n at the core reset synchroniser to this margin
 export CAPTURE_HOLD_MARGIN = 0.10
+
+# A full round that adds no cell ahead of timing repair stops with RSZ-0074 in
+# its second slew and load repair, as ECO 1's round did (run K3, round 7_2)
+export ECO_PLACEMENT_TREES = 1
