@@ -42,7 +42,7 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_CONFIG=$(SIGNOFF_CONFIG) || { status=1; echo "signoff: handoff failed"; }; \
+	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 
 else

@@ -8,7 +8,7 @@
 HANDOFF         ?= $(OUT)/handoff
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_STAGE   ?= 7_3_eco
-HANDOFF_CONFIG  ?= signoff/woodruff_cem.toml
+HANDOFF_CONFIG  ?= $(SIGNOFF_CONFIG)
 HANDOFF_DB      := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE)
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAMP   := $(HANDOFF_WORK)/stamps
