@@ -871,3 +871,113 @@ derates are not inside the arcs. Each model says so in its header and its
   derate does not reach those checks. The margin was above the flat timing's
   cost on the 12 input checks compared, in functional mode at the slow corner
   only.
+
+15 Release 2.0
+==============
+
+Release 2.0 is the compact derivative of release 1.2 for a chip with less room
+for the emulator (block specification, section 12). The function, the ID
+(0x5743_0002), the ports, the clocks, the modes and the constraints are those
+of release 1.2, so sections 3 to 6 and 9 to 12 hold for it as written, with the
+figures of this section in place of those of run C2. Its layout is new, on an
+outline 13% smaller, and its figures are those of run K3 in the project's
+checkout (record 2.22 of the run records). Its clean release run is still to
+come, and release 2.0 is not yet signed off by one.
+
+15.1 Outline and pins
+---------------------
+
+The table compares the outline and the pin regions of the two layouts, in
+block coordinates.
+
+=====================  ==================================  ==================================
+item                   release 1.2                         release 2.0, run K3
+=====================  ==================================  ==================================
+die                    1,928.16 x 1,296.54 um              1,800.48 x 1,209.60 um
+core                   1,908.00 x 1,273.86 um              1,780.32 x 1,186.92 um
+utilization            51.9% placed, 55.7% routed          59.7% placed, 63.7% routed
+north pins, Metal4     x 785.28 to 1,142.88, 2.40 um       x 783.84 to 1,016.16, 1.92 um
+                       apart                               apart or more
+west pins, Metal3      y 569.52 to 636.72                  y 527.52 to 594.72
+east pins, Metal3      y 189.42 to 867.72                  y 189.42 to 823.62
+=====================  ==================================  ==================================
+
+The north pins lie in the gap between the pipeline 0 waveguide and
+circulator, which is 254.66 um wide on release 2.0, so the chip's routes to
+them must reach the block's north edge between x 783 and 1,017. The pin placer
+orders the pins within each region (section 2.2), and the order of release 2.0
+differs from that of release 1.2. Its positions are therefore taken from its
+own abstract (section 15.4). The table gives the clock, reset and test pins of
+run K3, all on the north edge at y 1,209.24 (pin centre).
+
+===============  ===========
+pin              x, run K3
+===============  ===========
+``rst_core_n``   831.84
+``test_mode``    887.52
+``ahb_hresetn``  966.24
+``clk_fabric``   981.60
+``scan_en``      985.44
+``clk_core``     1,014.24
+===============  ===========
+
+As on release 1.2, ``scan_out[0]`` to ``scan_out[7]`` stand at the west end of
+the north pins (x 783.84 to 797.28, bit 0 west), and ``scan_in[7]`` to
+``scan_in[0]`` near the east end (x 998.88 to 1,012.32, bit 7 west).
+
+15.2 Power connection
+---------------------
+
+The block's supply pins are its TopMetal1 straps, at the same x places as on
+release 1.2 but over the shorter core. The table gives them and the TopMetal2
+rows that the IR analysis assumes.
+
+======  ========================================  ==============================  ===========
+supply  TopMetal1 strap centres x                 TopMetal2 rows assumed (y)      feed points
+======  ========================================  ==============================  ===========
+VDD     61.48 + 75.6 k, k = 0 to 22; 15.14 and    30.24 + 75.6 k, k = 0 to 15     381
+        1,782.14 in pieces
+VSS     23.68 + 75.6 k, k = 0 to 23; 1,777.58 in  68.04 + 75.6 k, k = 0 to 14     364
+        pieces
+======  ========================================  ==============================  ===========
+
+The straps run from y 11.12 to 1,198.48. With these rows the block's own static
+drop is 0.118% on VDD (1.42 mV) and 0.098% on VSS (1.17 mV), at the typical
+corner with the power of the sustained workload, 22.4 mW (run K3). The chip
+keeps 2.882% and 2.902% of the 3% budget.
+
+15.3 Figures beside release 1.2
+-------------------------------
+
+The table gives the figures that chip integration uses, as sign-off measured
+them.
+
+==============================================  ====================  ====================
+figure                                          release 1.2, run R3   release 2.0, run K3
+==============================================  ====================  ====================
+``clk_core`` insertion, slow / typical / fast   2.21 ns (slow)        2.129 / 1.367 /
+                                                                      0.946 ns
+``clk_core`` port skew, slow                    0.179 ns              0.257 ns
+``clk_fabric`` port skew, slow                  0.049 ns (run C2)     0.046 ns
+clock pin slew, typical                         135 ps                117 ps
+setup WNS, functional, slow                     +0.108 ns             +0.059 ns
+hold WNS, functional, fast                      +0.065 ns             +0.060 ns
+removal of ``rst_core_n`` at the core reset     +0.003 ns             +0.235 ns
+synchroniser, capture, fast
+worst removal, ``ahb_hresetn``, fast            +0.102 ns             +0.087 ns
+power on the workload, typical                  23.7 mW               22.4 mW
+==============================================  ====================  ====================
+
+The removal of ``rst_core_n`` at the synchroniser now has margin by design,
+because the flow repairs hold in capture mode too (block specification,
+section 12.7). The tester's release rule of section 14.2 still applies, with
+0.235 ns of margin in place of 0.003 ns.
+
+15.4 Hand-off views
+-------------------
+
+``make compact-handoff`` builds the same views as section 11 for release 2.0
+under ``build/compact/handoff``: GDS, LEF abstract, netlists, SPEF at three
+corners, Liberty for the three modes at three corners with the derate
+statement of section 14.3, and a constraint file for every mode and corner.
+``check_views.py`` reads them back as for release 1.2.

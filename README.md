@@ -19,29 +19,31 @@ Layout of release 1.2 from run R3, with the cells of ECO 1 marked.
 ## 1 Targets and Results
 
 The table gives the targets against sign-off's figures of run R3, the release
-run of release 1.2. A figure of another run names it. The stage margins and RC
-correlation are those of release 1.0's stages, rebuilt unchanged in R3.
+run of release 1.2, and of run K3, release 2.0 built and signed off in the
+project's checkout (its clean release run is still to come). A figure of
+another run names it. The stage margins and RC correlation of release 1.2 are
+those of release 1.0's stages, rebuilt unchanged in R3.
 
 | target | limit | release 1.2, run R3 | release 2.0 |
 |---|---|---|---|
-| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | not run |
-| hold WNS, fast | 0 ns | +0.065 ns | not run |
-| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | not run |
-| setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | not run |
-| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | not run |
-| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | not run |
-| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | not run |
-| RC correlation, 500 worst paths, mean and worst | 3% and 10% | 1.52% and 5.61% | not run |
-| utilization after global placement | 52% (1.x), 60% (2.0), ±3 points | 51.9%, 55.7% routed | not run |
-| die area, core 1.5:1 | 2,499,937 um² (1.x), 2,177,861 um² (2.0) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | not run |
-| clock pin slew, typical | 150 ps | 135 ps | not run |
-| DRC (main, front-end, back-end, well) | no marker | 0 markers | not run |
-| LVS | clean | 12 of 12 clean | not run |
-| routing and antennas | no violation | 0 and 0 | not run |
-| power on the workload, typical | none set | 23.7 mW | not run |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | not run |
-| capture removal of `rst_core_n`, slow and fast | 0 ns | +0.101 and +0.003 ns | not run |
-| sign-off of release 1.0 and ECO 1 | SIGNOFF PASS | PASS on both, also with `--release` | not run |
+| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.059 ns |
+| hold WNS, fast | 0 ns | +0.065 ns | +0.060 ns |
+| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +6.153 ns |
+| setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | +1.145 and +7.362 ns |
+| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.553 and +6.407 ns |
+| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.257 ns, insertion delay 2.13 ns |
+| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.118% (1.42 mV), VSS 0.098% |
+| RC correlation, 500 worst paths, mean and worst | 3% and 10% | 1.52% and 5.61% | 1.71% and 5.46% |
+| utilization after global placement | 52% (1.x), 60% (2.0), ±3 points | 51.9%, 55.7% routed | 59.7%, 63.7% routed |
+| die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.0) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
+| clock pin slew, typical | 150 ps | 135 ps | 117 ps |
+| DRC (main, front-end, back-end, well) | no marker | 0 markers | 0 markers |
+| LVS | clean | 12 of 12 clean | 12 of 12 clean |
+| routing and antennas | no violation | 0 and 0 | 0 and 0 |
+| power on the workload, typical | none set | 23.7 mW | 22.4 mW |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
+| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.235 ns |
+| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` | PASS in the project's checkout; release run to come |
 
 ## 2 Releases
 
@@ -53,7 +55,7 @@ recorded figures unchanged.
 | 1.0 | 0x5743_0001 | 70f9494 | C2 | first release, signed off |
 | 1.1 | 0x5743_0002 | 7f92e11 | R2 | ECO 1 adds STATUS.SATURATED, signed off |
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
-| 2.0 | 0x5743_0002 | none yet | none yet | compact derivative of 1.2, in progress, not signed off |
+| 2.0 | 0x5743_0002 | none yet | K3 (project checkout) | compact derivative of 1.2 on a 13% smaller die; SIGNOFF PASS in the project's checkout, release run to come, so not yet released |
 
 ## 3 Building and Testing
 
@@ -66,17 +68,17 @@ The table lists the main targets.
 
 | target | result |
 |---|---|
-| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, the flow through global placement with its checks, `signoff run --early` |
+| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, and release 1.x and release 2.0 side by side through global placement with the floorplan check and `signoff run --early` (15 minutes on a clean clone at 4 threads each) |
 | `make signoff` | release 1.0 to GDS, ECO 1 on it, every own check, sign-off compared with `runs/signoff.csv`, hand-off views, and release 2.0 beside them |
 | `make release-signoff` | the same for release 1.2 alone |
 | `RECORD=1`, `ECO1_RECORD=1`, `COMPACT_RECORD=1` | write every row, ECO 1's or release 2.0's to `runs/signoff.csv` |
 | `make compact-TARGET` | a target of release 2.0, such as `compact-ci-flow` |
-| `make handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks |
+| `make handoff`, `make compact-handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks, for release 1.2 and release 2.0 |
 | `make drc-extra` | the kit's extra DRC rule set on ECO 1's GDS, outside sign-off |
 | `make platform`, `synth`, `place`, `cts`, `route`, `final`, `eco` | the flow's stages |
 | `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan` | own checks |
 | `make eco1-src`, `eco1-synth`, `eco1-layout`, `eco1-signoff`, `eco1-match-check` | ECO 1's patched copy, synthesis, layout, sign-off, matcher check |
-| `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image` | IR feed points, RC refit, slack by stage, layout pictures |
+| `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image`, `congestion-map` | IR feed points, RC refit, slack by stage, layout pictures, congestion of a global route |
 
 Each own check has a planted-fault target (`*-faults`) or a sign-off `[[fault]]`
 entry. The documents are:
@@ -89,7 +91,9 @@ entry. The documents are:
 
 ## 4 Open Items and Known Limits
 
-Release 1.2 is signed off, and `signoff/pending` is empty.
+Release 1.2 is signed off, and `signoff/pending` is empty. Release 2.0 passed
+sign-off in the project's checkout (run K3), and its clean release run, with
+release 1.x rebuilt beside it, has not been made yet.
 
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
@@ -109,8 +113,15 @@ Release 1.2 is signed off, and `signoff/pending` is empty.
   violations that sign-off's electrical check does not find, and its fix was
   not tried as a fourth full round on release 1.0's own database.
 - Capture mode runs at the shift clock, and no at-speed capture is signed off.
-  The removal of `rst_core_n` at the core reset synchroniser is +0.003 ns at
-  the fast corner (run R3).
+  On release 1.2 the removal of `rst_core_n` at the core reset synchroniser is
+  +0.003 ns at the fast corner (run R3). Release 2.0 repairs it in the flow and
+  reads +0.235 ns (run K3).
+- The ECO rounds' stamp holds the derivative's `ECO_PLACEMENT_TREES` setting,
+  but not the kind of a round or ECO 1's own setting of it. Setup repair inside
+  a full round runs on routed parasitics, and whether it meets the tree failure
+  of RSZ-0074 when it adds buffers is untested.
+- The congestion map is drawn from a fresh global route of the stage's
+  database, not from the stage's own routing.
 - The timing models carry no on-chip variation. The chip adds the derate and
   input-check margin of each model's header (integration notes, section 14.3),
   a margin checked on 12 input checks in functional mode at the slow corner
