@@ -299,7 +299,7 @@ covers it.
        capture constraints at the fast corner, and the stage-margin check
        reports the capture removal (specification 12.7).
      - capture removal at the fast corner, with its path, in the sign-off of
-       release 2.0
+       release 2.0 (+0.235 ns, run R4)
    * - D2
      - Two flow chains at 8 threads need 16 of the 15 cores, and release 1.x
        repeats its results exactly only at its recorded 8 threads, so a split
@@ -309,7 +309,8 @@ covers it.
        core free. A changed shared script is checked against the floorplan and
        placement databases of release 1.x before a full run.
      - record comparison of the release run for release 1.x, 18 of 18; byte
-       comparison of its floorplan and placement databases
+       comparison of its floorplan and placement databases (run R4: both
+       records 18 of 18; record 2.23 gives the byte comparison)
    * - D3
      - At 1.5:1 with the margins of release 1.0, 314 rows give a die of
        2,177,861 um2 and 315 rows one above the 2,180,000 um2 ceiling. An
@@ -318,7 +319,8 @@ covers it.
      - The outline is fixed now at 1,780.32 x 1,186.92 um of core, the die
        goal holds the die between 2,175,000 and 2,180,000 um2, and
        utilization is measured within 57% to 63% (specification 12.1).
-     - die goal at sign-off; utilization in the floorplan check
+     - die goal at sign-off; utilization in the floorplan check (run R4:
+       2,177,861 um2, 59.7%)
    * - D4
      - Placeable area falls by a factor of 1.25 with the same cells and
        activity, so the static drop rises by about that factor at the same
@@ -327,4 +329,5 @@ covers it.
      - low
      - None. Release 1.x measured 0.119% per rail (run R3), so about 0.15% is
        expected (specification 12.5).
-     - IR check in the sign-off of release 2.0
+     - IR check in the sign-off of release 2.0 (run R4: 0.118% VDD, 0.098%
+       VSS)

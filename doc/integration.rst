@@ -880,9 +880,9 @@ for the emulator (block specification, section 12). The function, the ID
 (0x5743_0002), the ports, the clocks, the modes and the constraints are those
 of release 1.2, so sections 3 to 6 and 9 to 12 hold for it as written, with the
 figures of this section in place of those of run C2. Its layout is new, on an
-outline 13% smaller, and its figures are those of run K3 in the project's
-checkout (record 2.22 of the run records). Its clean release run is still to
-come, and release 2.0 is not yet signed off by one.
+outline 13% smaller, and its figures are those of run R4, the release run at
+commit 97a8e0f (record 2.23 of the run records). Run K3 in the project's
+checkout (record 2.22) built the same databases and gave the same figures.
 
 15.1 Outline and pins
 ---------------------
@@ -891,7 +891,7 @@ The table compares the outline and the pin regions of the two layouts, in
 block coordinates.
 
 =====================  ==================================  ==================================
-item                   release 1.2                         release 2.0, run K3
+item                   release 1.2                         release 2.0, run R4
 =====================  ==================================  ==================================
 die                    1,928.16 x 1,296.54 um              1,800.48 x 1,209.60 um
 core                   1,908.00 x 1,273.86 um              1,780.32 x 1,186.92 um
@@ -908,10 +908,10 @@ them must reach the block's north edge between x 783 and 1,017. The pin placer
 orders the pins within each region (section 2.2), and the order of release 2.0
 differs from that of release 1.2. Its positions are therefore taken from its
 own abstract (section 15.4). The table gives the clock, reset and test pins of
-run K3, all on the north edge at y 1,209.24 (pin centre).
+run R4, all on the north edge at y 1,209.24 (pin centre).
 
 ===============  ===========
-pin              x, run K3
+pin              x, run R4
 ===============  ===========
 ``rst_core_n``   831.84
 ``test_mode``    887.52
@@ -943,7 +943,7 @@ VSS     23.68 + 75.6 k, k = 0 to 23; 1,777.58 in  68.04 + 75.6 k, k = 0 to 14   
 
 The straps run from y 11.12 to 1,198.48. With these rows the block's own static
 drop is 0.118% on VDD (1.42 mV) and 0.098% on VSS (1.17 mV), at the typical
-corner with the power of the sustained workload, 22.4 mW (run K3). The chip
+corner with the power of the sustained workload, 22.4 mW (run R4). The chip
 keeps 2.882% and 2.902% of the 3% budget.
 
 15.3 Figures beside release 1.2
@@ -953,7 +953,7 @@ The table gives the figures that chip integration uses, as sign-off measured
 them.
 
 ==============================================  ====================  ====================
-figure                                          release 1.2, run R3   release 2.0, run K3
+figure                                          release 1.2, run R3   release 2.0, run R4
 ==============================================  ====================  ====================
 ``clk_core`` insertion, slow / typical / fast   2.21 ns (slow)        2.129 / 1.367 /
                                                                       0.946 ns

@@ -12,19 +12,19 @@ cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
 flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
 
-![Release 1.2, run R3](runs/woodruff_cem_eco1.png)
+![Release 2.0, run R4](runs/woodruff_cem_compact.png)
 
-Layout of release 1.2 from run R3, with the cells of ECO 1 marked.
+Layout of release 2.0 after its last ECO round, from run R4.
 
 ## 1 Targets and Results
 
 The table gives the targets against sign-off's figures of run R3, the release
-run of release 1.2, and of run K3, release 2.0 built and signed off in the
-project's checkout (its clean release run is still to come). A figure of
+run of release 1.2, and of run R4, the release run of release 2.0 at commit
+97a8e0f, which rebuilt release 1.2 beside it with the same figures. A figure of
 another run names it. The stage margins and RC correlation of release 1.2 are
 those of release 1.0's stages, rebuilt unchanged in R3.
 
-| target | limit | release 1.2, run R3 | release 2.0 |
+| target | limit | release 1.2, run R3 | release 2.0, run R4 |
 |---|---|---|---|
 | setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.059 ns |
 | hold WNS, fast | 0 ns | +0.065 ns | +0.060 ns |
@@ -43,19 +43,19 @@ those of release 1.0's stages, rebuilt unchanged in R3.
 | power on the workload, typical | none set | 23.7 mW | 22.4 mW |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
 | capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.235 ns |
-| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` | PASS in the project's checkout; release run to come |
+| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` | PASS, also with `--release` |
 
 ## 2 Releases
 
-The table lists the releases. Runs R2 and R3 rebuilt release 1.0 with its 18
-recorded figures unchanged.
+The table lists the releases. Runs R2, R3 and R4 rebuilt release 1.0 with its
+18 recorded figures unchanged.
 
 | release | ID | commit | run | change |
 |---|---|---|---|---|
 | 1.0 | 0x5743_0001 | 70f9494 | C2 | first release, signed off |
 | 1.1 | 0x5743_0002 | 7f92e11 | R2 | ECO 1 adds STATUS.SATURATED, signed off |
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
-| 2.0 | 0x5743_0002 | none yet | K3 (project checkout) | compact derivative of 1.2 on a 13% smaller die; SIGNOFF PASS in the project's checkout, release run to come, so not yet released |
+| 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off |
 
 ## 3 Building and Testing
 
@@ -91,9 +91,8 @@ entry. The documents are:
 
 ## 4 Open Items and Known Limits
 
-Release 1.2 is signed off, and `signoff/pending` is empty. Release 2.0 passed
-sign-off in the project's checkout (run K3), and its clean release run, with
-release 1.x rebuilt beside it, has not been made yet.
+Releases 1.2 and 2.0 are signed off (run R4, record 2.23 of the run records),
+and `signoff/pending` is empty.
 
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
@@ -115,13 +114,17 @@ release 1.x rebuilt beside it, has not been made yet.
 - Capture mode runs at the shift clock, and no at-speed capture is signed off.
   On release 1.2 the removal of `rst_core_n` at the core reset synchroniser is
   +0.003 ns at the fast corner (run R3). Release 2.0 repairs it in the flow and
-  reads +0.235 ns (run K3).
+  reads +0.235 ns (run R4).
 - The ECO rounds' stamp holds the derivative's `ECO_PLACEMENT_TREES` setting,
   but not the kind of a round or ECO 1's own setting of it. Setup repair inside
   a full round runs on routed parasitics, and whether it meets the tree failure
   of RSZ-0074 when it adds buffers is untested.
 - The congestion map is drawn from a fresh global route of the stage's
   database, not from the stage's own routing.
+- Global routing's database does not always repeat byte for byte: in run R4,
+  release 1.x's `5_1_grt.odb` differed from an earlier build in 743 bytes whose
+  cause was not found, while its guides and placement read back equal and the
+  routed databases were equal (record 2.23).
 - The timing models carry no on-chip variation. The chip adds the derate and
   input-check margin of each model's header (integration notes, section 14.3),
   a margin checked on 12 input checks in functional mode at the slow corner
