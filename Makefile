@@ -99,7 +99,7 @@ endif
 # Floorplan and power grid
 # ============================================================================
 
-floorplan_INPUTS   = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl \
+floorplan_INPUTS   = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl \
                      $(STAGE_TCL) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
 floorplan_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(COEFFICIENT_GAP) \
                      $(MACRO_X_WEST) $(MACRO_X_EAST) $(MACRO_X_COEFFICIENT) $(NORTH_PIN_SPAN) $(PIN_DISTANCE) \
@@ -127,9 +127,10 @@ power-sources: $(RESULTS)/2_2_pdn.odb
 # Placement
 # ============================================================================
 
-global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(SDC_FILES)
+global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(STAGE_TCL) $(SDC_FILES)
 global_place_SETTINGS = $(PLACE_DENSITY) $(PLACE_PADDING) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
-                        $(MAX_UTILIZATION_REPAIR) $(MACRO_HALO) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
+                        $(MAX_UTILIZATION_REPAIR) $(MACRO_HALO) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) \
+                        $(SPARE_ISLANDS) $(SPARE_MIX) $(SPARE_TIE_LOADS)
 detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
 detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING)
 
@@ -151,9 +152,9 @@ endef
 # Clock trees
 # ============================================================================
 
-cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl flow/spares.tcl $(STAGE_TCL) $(SDC_FILES)
 cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
-               $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
+               $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(SPARE_ISLANDS) $(SPARE_MIX)
 
 cts: $(RESULTS)/4_1_cts.odb
 
@@ -268,14 +269,15 @@ tcl:
 # Checks
 # ============================================================================
 
-CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
+CHECK_DB  ?= $(RESULTS)/3_1_global_place.odb
+CHECK_LOG ?= $(LOGS)/check_floorplan.log
 FAULTY_DB := $(BUILD)/check_faults/faulty.odb
 
 check-floorplan: $(CHECK_DB)
 	@mkdir -p $(LOGS)
 	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
-	  | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|NOTE|check_floorplan|Error)'
-	@grep -q '^check_floorplan: PASS' $(LOGS)/check_floorplan.log
+	  | tee $(CHECK_LOG) | grep -E '^(PASS|FAIL|NOTE|check_floorplan|Error)'
+	@grep -q '^check_floorplan: PASS' $(CHECK_LOG)
 
 # The check must fail on a database with planted faults, each on its own item
 check-floorplan-faults: $(CHECK_DB)
@@ -283,7 +285,8 @@ check-floorplan-faults: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
 	! CHECK_DB=$(FAULTY_DB) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_faulty.log
-	@for item in macro_orientation macro_pins pin_sides scan_chain scan_end supply_nets; do \
+	@for item in macro_orientation macro_pins pin_sides scan_chain scan_end supply_nets \
+	  $(if $(strip $(SPARE_ISLANDS)),scan_spares spare_outputs spare_inputs spare_points); do \
 	  grep -q "^FAIL  $$item " $(LOGS)/check_floorplan_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 
@@ -306,12 +309,18 @@ ci-flow: $(RESULTS)/3_1_global_place.odb
 IMAGE_DB  ?= $(RESULTS)/3_2_detail_place.odb
 IMAGE_PNG ?= runs/woodruff_cem_placed.png
 
+# Spare islands are marked where the layout has them
+ifneq ($(strip $(SPARE_ISLANDS)),)
+IMAGE_MARK_TCL  = ; source flow/spares.tcl; write_spare_marks $(BUILD)/image/marks.txt
+IMAGE_MARK_ARGS = -rd marks=$(BUILD)/image/marks.txt -rd "mark_name=Spare islands"
+endif
+
 image: $(IMAGE_DB) flow/layout_image.py
 	@mkdir -p $(BUILD)/image $(dir $(IMAGE_PNG))
-	$(OPENROAD) <(echo "read_db $(IMAGE_DB); write_def $(BUILD)/image/layout.def") > $(LOGS)/image.log 2>&1
+	$(OPENROAD) <(echo "read_db $(IMAGE_DB); write_def $(BUILD)/image/layout.def $(IMAGE_MARK_TCL)") > $(LOGS)/image.log 2>&1
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/image/layout.def \
 	  -rd "lef_files=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd image=$(IMAGE_PNG) >> $(LOGS)/image.log 2>&1
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map $(IMAGE_MARK_ARGS) -rd image=$(IMAGE_PNG) >> $(LOGS)/image.log 2>&1
 	@test -s $(IMAGE_PNG)
 
 CONGESTION_DB  ?= $(RESULTS)/5_1_grt.odb

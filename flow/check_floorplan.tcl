@@ -76,6 +76,16 @@ verdict [expr {[llength $grid_layers] && ![llength $foreign]}] grid_shapes \
 # Utilization
 # ============================================================================
 
+# The band holds after global placement. On a database with a clock tree and
+# repair cells the figure is reported only.
+set clock_tree 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set clock_tree 1
+    break
+  }
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -90,8 +100,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
 set target $::env(TARGET_UTILIZATION)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
-  [format "%.1f%% (target %s +- %s)" $utilization $target $tolerance]
+if {$clock_tree} {
+  puts [format "NOTE  %-24s %.1f%% with the clock tree, the band of %s +- %s is judged after global placement" \
+    utilization $utilization $target $tolerance]
+} else {
+  verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
+    [format "%.1f%% (target %s +- %s)" $utilization $target $tolerance]
+}
 
 # ============================================================================
 # Macros
@@ -384,7 +399,16 @@ proc reaches_port {net port} {
   return 0
 }
 
-set flops [scan_flops]
+# Spare flip-flops are set apart by their tied state and the island table
+set flops {}
+set spare_flops {}
+foreach inst [scan_flops] {
+  if {[is_spare_flop $inst]} {
+    lappend spare_flops $inst
+  } else {
+    lappend flops $inst
+  }
+}
 array set on_chain {}
 set chains 0
 set chain_count [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_FABRIC)}]
@@ -441,6 +465,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
 verdict [expr {$chains == $chain_count}] scan_chains "$chains of $chain_count chains whole"
 verdict [expr {[array size on_chain] == [llength $flops]}] scan_coverage \
   "[array size on_chain] of [llength $flops] scan flops on a chain"
+set islands [spare_islands]
+if {[llength $islands]} {
+  set listed [dict size [spare_flop_table]]
+  verdict [expr {$listed && [llength $spare_flops] == $listed}] scan_spares \
+    "[llength $spare_flops] spare flops off the chains, $listed in the island table"
+}
 
 set plain_flops 0
 set enable [[$block findBTerm scan_en] getNet]
@@ -465,13 +495,14 @@ foreach inst $flops {
       }
     }
     set reached 0
-    while {$driver ne ""} {
+    while {$driver ne "" && [$driver findITerm A] ne "NULL"} {
       set input [[$driver findITerm A] getNet]
       if {$input eq $enable} {
         set reached 1
         break
       }
       set driver ""
+      if {$input eq "NULL"} break
       foreach iterm [$input getITerms] {
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
           set driver [$iterm getInst]
@@ -485,6 +516,352 @@ foreach inst $flops {
 }
 verdict [expr {$plain_flops == 0}] scan_flops "$plain_flops flops without scan"
 verdict [expr {$free_enables == 0}] scan_enable "$free_enables scan enables off scan_en"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Island cells are looked up by the table's names, and their masters, places,
+# ties and loads are then checked against the table
+set spare_named {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [plain_name $inst]]} {
+    lappend spare_named $inst
+  }
+}
+
+# Ties of one island, each holding the inputs of whole cells up to the limit
+proc spare_tie_count {cells limit} {
+  set ties 0
+  set tied $limit
+  foreach cell $cells {
+    set pins [llength [spare_inputs [[ord::get_db] findMaster [lindex $cell 1]]]]
+    if {$tied + $pins > $limit} {
+      incr ties
+      set tied 0
+    }
+    incr tied $pins
+  }
+  return $ties
+}
+
+proc box_um {x y} {
+  return "([um [expr {$x - [$::core xMin]}]], [um [expr {$y - [$::core yMin]}]])"
+}
+
+if {![llength $islands] && ![llength $spare_named]} {
+  puts "NOTE  no spare-cell islands in the design or the table"
+} elseif {![llength $islands]} {
+  verdict 0 spare_mix "[llength $spare_named] cells named as spares, but the island table is empty"
+} elseif {![info exists ::env(SPARE_MIX)] || ![info exists ::env(SPARE_TIE_LOADS)]} {
+  verdict 0 spare_mix "SPARE_ISLANDS is set without SPARE_MIX and SPARE_TIE_LOADS"
+} else {
+  lassign $platform_tie_low tie_master tie_pin
+  set cells [spare_cells]
+  set tie_limit $::env(SPARE_TIE_LOADS)
+  set tie_count [spare_tie_count $cells $tie_limit]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Members and ties of each island
+  set expected [dict create]
+  set members [dict create]
+  set ties [dict create]
+  set missing {}
+  foreach island $islands {
+    set name [lindex $island 0]
+    dict set members $name {}
+    dict set ties $name {}
+    foreach cell $cells {
+      lassign $cell role master
+      set full [spare_name $name $role]
+      dict set expected $full $master
+      set inst [$block findInst $full]
+      if {$inst eq "NULL"} {
+        lappend missing $full
+      } else {
+        dict lappend members $name $inst
+      }
+    }
+    for {set index 0} {$index < $tie_count} {incr index} {
+      set full [spare_name $name tie$index]
+      dict set expected $full $tie_master
+      set inst [$block findInst $full]
+      if {$inst eq "NULL"} {
+        lappend missing $full
+      } else {
+        dict lappend ties $name $inst
+      }
+    }
+  }
+  set extra {}
+  foreach inst $spare_named {
+    if {![dict exists $expected [plain_name $inst]]} {
+      lappend extra [plain_name $inst]
+    }
+  }
+  set found_cells 0
+  set found_ties 0
+  set found_islands 0
+  dict for {name list} $members {
+    incr found_cells [llength $list]
+    incr found_ties [llength [dict get $ties $name]]
+    if {[llength $list]} {
+      incr found_islands
+    }
+  }
+
+  # Count and mix
+  set wrong {}
+  foreach island $islands {
+    set name [lindex $island 0]
+    set want [dict create $tie_master $tie_count]
+    foreach cell $cells {
+      dict incr want [lindex $cell 1]
+    }
+    set have [dict create]
+    foreach inst [concat [dict get $members $name] [dict get $ties $name]] {
+      dict incr have [[$inst getMaster] getName]
+    }
+    dict for {master count} [dict merge [dict map {key value} $have {set value 0}] $want] {
+      set got [expr {[dict exists $have $master] ? [dict get $have $master] : 0}]
+      if {$got != $count} {
+        lappend wrong "$name $got of $count $master"
+      }
+    }
+  }
+  set problems [concat $wrong [lmap name $missing {string cat $name " missing"}] \
+                  [lmap name $extra {string cat $name " not in the table"}]]
+  verdict [expr {![llength $problems]}] spare_mix \
+    "[llength $islands] islands of [llength $cells] cells and $tie_count ties, [llength $problems] differences [lrange $problems 0 2]"
+  verdict [expr {$found_islands == [llength $islands] && ![llength $missing] && ![llength $extra]}] spare_count \
+    "$found_islands of [llength $islands] islands, $found_cells of [expr {[llength $islands] * [llength $cells]}] cells,\
+     $found_ties of [expr {[llength $islands] * $tie_count}] ties"
+
+  # Each island at its point, in two rows with the placement padding between
+  # neighbouring cells
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign $::env(PLACE_PADDING) pad_left pad_right
+  set pad_left [expr {$pad_left * $site_width}]
+  set pad_right [expr {$pad_right * $site_width}]
+  set off {}
+  foreach island $islands {
+    lassign $island name x y
+    set x [expr {[$core xMin] + round($x * $dbu)}]
+    set y [expr {[$core yMin] + round($y * $dbu)}]
+    set rows [dict create $y {} [expr {$y + $row_height}] {}]
+    set insts [concat [dict get $members $name] [dict get $ties $name]]
+    if {![llength $insts]} {
+      lappend off "$name empty"
+      continue
+    }
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {![dict exists $rows [$box yMin]]} {
+        lappend off "[plain_name $inst] at [box_um [$box xMin] [$box yMin]]"
+        continue
+      }
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [plain_name $inst]]
+    }
+    dict for {row spans} $rows {
+      set edge [expr {$x + $pad_left}]
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right cell
+        if {$left != $edge} {
+          lappend off "$cell at [box_um $left $row]"
+        }
+        set edge [expr {$right + $pad_right + $pad_left}]
+      }
+    }
+  }
+  verdict [expr {![llength $off]}] spare_points \
+    "[llength $islands] islands, each in two padded rows from its point, [llength $off] off [lrange $off 0 2]"
+
+  # Inputs on ties of their own island
+  set inputs 0
+  set untied {}
+  foreach island $islands {
+    set name [lindex $island 0]
+    set own [dict get $ties $name]
+    foreach inst [dict get $members $name] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getIoType] eq "OUTPUT"} continue
+        incr inputs
+        set driver ""
+        if {[$iterm getNet] ne "NULL"} {
+          foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+        }
+        if {$driver eq "" || $driver ni $own || [[$driver getMaster] getName] ne $tie_master} {
+          lappend untied "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    foreach tie $own {
+      set net [[$tie findITerm $tie_pin] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          incr loads
+          if {[$iterm getInst] ni [dict get $members $name]} {
+            lappend untied "[plain_name $tie] drives [plain_name [$iterm getInst]]"
+          }
+        }
+      }
+      if {$net eq "NULL" || $loads > $tie_limit || [llength [$net getBTerms]]} {
+        lappend untied "[plain_name $tie] with $loads loads"
+      }
+    }
+  }
+  verdict [expr {$inputs && ![llength $untied]}] spare_inputs \
+    "$inputs spare inputs on ties of their islands, at most $tie_limit a tie, [llength $untied] not [lrange $untied 0 2]"
+
+  # Outputs open
+  set outputs 0
+  set loaded {}
+  dict for {name list} $members {
+    foreach inst $list {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads} {
+          lappend loaded "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  verdict [expr {$found_cells && ![llength $loaded]}] spare_outputs \
+    "$outputs spare outputs, [llength $loaded] loaded [lrange $loaded 0 2]"
+
+  # Flip-flops off the chains and the clock trees
+  set spare_count 0
+  set clocked {}
+  dict for {name list} $members {
+    foreach inst $list {
+      if {![[$inst getMaster] isSequential]} continue
+      incr spare_count
+      set clock [[$inst findITerm CLK] getNet]
+      if {[info exists on_chain($inst)]} {
+        lappend clocked "[plain_name $inst] on chain $on_chain($inst)"
+      } elseif {![tie_driven $clock] || [$clock getSigType] eq "CLOCK" || [clock_root [$inst findITerm CLK]] ne ""} {
+        lappend clocked "[plain_name $inst] clocked"
+      }
+    }
+  }
+  verdict [expr {$spare_count && ![llength $clocked]}] spare_flops \
+    "$spare_count spare flip-flops, [llength $clocked] on a chain or a clock tree [lrange $clocked 0 2]"
+
+  # Masters and status
+  set status {}
+  foreach island $islands {
+    set name [lindex $island 0]
+    foreach inst [concat [dict get $members $name] [dict get $ties $name]] {
+      set cell [plain_name $inst]
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $expected $cell]} {
+        lappend status "$cell is $master"
+      }
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend status "$cell [$inst getPlacementStatus]"
+      }
+      set held [expr {![[$inst getMaster] isSequential] || $clock_tree}]
+      if {[$inst isDoNotTouch] != $held} {
+        lappend status "$cell dont_touch [$inst isDoNotTouch]"
+      }
+    }
+    foreach tie [dict get $ties $name] {
+      set net [[$tie findITerm $tie_pin] getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        lappend status "net [$net getName] not dont_touch"
+      }
+    }
+  }
+  verdict [expr {$found_cells && ![llength $status]}] spare_masters \
+    "masters as in the table, FIRM, dont_touch on gates, ties and tie nets,\
+     on flip-flops [expr {$clock_tree ? "too (clock tree built)" : "not yet (no clock tree)"}], [llength $status] differ [lrange $status 0 2]"
+
+  # Area against the table's masters
+  set area 0.0
+  set planned 0.0
+  dict for {cell master} $expected {
+    set master [[ord::get_db] findMaster $master]
+    set planned [expr {$planned + double([$master getWidth]) * [$master getHeight]}]
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL"} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set area [expr {$area / $dbu / $dbu}]
+  set planned [expr {$planned / $dbu / $dbu}]
+  verdict [expr {abs($area - $planned) < 0.01}] spare_area \
+    [format "%.2f um2 (table %.2f um2), %.2f um2 an island, %.2f%% of the standard-cell area" \
+      $area $planned [expr {$area / [llength $islands]}] [expr {100.0 * $area * $dbu * $dbu / $cell_area}]]
+
+  # Reach, from each standard cell's centre to the nearest island's centre
+  set centres {}
+  foreach island $islands {
+    set name [lindex $island 0]
+    set insts [concat [dict get $members $name] [dict get $ties $name]]
+    if {![llength $insts]} continue
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [list $name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set reach 0.0
+  set far ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {sg13g2_(fill|decap|tap)} [$master getName]] ||
+        [dict exists $expected [plain_name $inst]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest Inf
+    set island ""
+    foreach centre $centres {
+      lassign $centre name cx cy
+      set squared [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+      if {$squared < $nearest} {
+        set nearest $squared
+        set island $name
+      }
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set far "[plain_name $inst] to $island"
+    }
+  }
+  set reach [expr {sqrt($reach) / $dbu}]
+  if {![llength $centres]} {
+    verdict 0 spare_reach "no island in the design"
+  } elseif {![info exists ::env(SPARE_REACH)]} {
+    verdict 0 spare_reach [format "%.1f um, %s, but SPARE_REACH is not set" $reach $far]
+  } else {
+    verdict [expr {$reach <= $::env(SPARE_REACH)}] spare_reach \
+      [format "%.1f um (limit %s um), %s" $reach $::env(SPARE_REACH) $far]
+  }
+}
 
 # ============================================================================
 # Constraints
@@ -523,11 +900,37 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
-set findings {}
+set lines {}
 foreach line [split $setup_report "\n"] {
   set line [string trim $line]
   if {$line eq "" || [lsearch -exact $asynchronous $line] >= 0} continue
   if {[regexp {input ports? missing set_input_delay} $line]} continue
+  lappend lines $line
+}
+
+# Pins of spare flip-flops are unclocked on purpose. They are dropped, and so
+# is a warning that lists no other pin.
+set spare_pins [dict create]
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    dict set spare_pins "[plain_name $inst]/[[$iterm getMTerm] getName]" 1
+  }
+}
+set findings {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[dict exists $spare_pins $line]} continue
+  if {[regexp {^(Warning|Error):} $line]} {
+    set listed 0
+    set spares 0
+    for {set next [expr {$index + 1}]} {$next < [llength $lines]} {incr next} {
+      set item [lindex $lines $next]
+      if {[regexp {^(Warning|Error):} $item]} break
+      incr listed
+      incr spares [dict exists $spare_pins $item]
+    }
+    if {$listed && $spares == $listed} continue
+  }
   lappend findings $line
 }
 verdict [expr {![llength $findings]}] constrained "check_setup: [lrange $findings 0 5]"

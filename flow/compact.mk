@@ -29,6 +29,7 @@ $(RESULTS)/1_synth.v: $(COMPACT_NETLIST)
 # ============================================================================
 
 # The layout through its ECO rounds, every own check of release 1.x, the
+# floorplan check again on the last round for the spare islands, the
 # sign-off command and the hand-off views. Each part runs, and the target
 # fails if any of them failed.
 .PHONY: derivative-signoff
@@ -40,6 +41,8 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/7_3_eco.odb XCHECK_NETLIST=$(RESULTS)/7_3_eco.v \
 	    CHECK_DB=$(RESULTS)/3_1_global_place.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_LOG=$(LOGS)/check_floorplan_7_3_eco.log \
+	  || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff failed"; }; \

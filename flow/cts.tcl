@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+source $::env(PROJECT_ROOT)/flow/spares.tcl
 set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/3_2_detail_place.odb
 source $platform_fastroute
@@ -82,6 +83,10 @@ clock_tree_synthesis -root_buf $platform_cts_root -buf_list $platform_cts_buffer
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
   -repair_clock_nets -apply_ndr none
+
+# The builder stops on a dont_touch flip-flop (ODB-0370), so the spare
+# flip-flops are held only once their tree is built
+fix_spare_flops
 
 # ============================================================================
 # SRAMs onto the register tree

@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/scan.tcl
+source $::env(PROJECT_ROOT)/flow/spares.tcl
 load_design $results/2_2_pdn.odb
 source $platform_fastroute
 
@@ -61,6 +62,12 @@ puts "global_place: $moved SRAM capture registers beside their pins"
 # ============================================================================
 
 scan_stitch $::env(SCAN_CHAINS_CORE) $::env(SCAN_CHAINS_FABRIC)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+create_spare_islands
 
 # ============================================================================
 # Repair

@@ -45,7 +45,7 @@ if marks:
         centre = pya.DPoint((x0 + x1) / 2, (y0 + y1) / 2)
         top.shapes(mark_layer).insert(pya.DBox(centre.x - 12, centre.y - 12, centre.x + 12, centre.y + 12))
     props = pya.LayerPropertiesNode()
-    props.name = "ECO cells"
+    props.name = globals().get("mark_name", "ECO cells")
     props.source = "1000/0@1"
     props.frame_color = 0xd000d0
     props.fill_color = 0xd000d0

@@ -2,6 +2,8 @@
 # scan.tcl : scan flop swap and stitching by location
 # ============================================================================
 
+source [file join [file dirname [info script]] spares.tcl]
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -66,6 +68,18 @@ proc port_net {name} {
   return $net
 }
 
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -74,6 +88,58 @@ proc output_net {inst pin} {
     $iterm connect $net
   }
   return $net
+}
+
+# ============================================================================
+# Spare flip-flops
+# ============================================================================
+
+# A spare flip-flop is one of the island table with its clock on a tie net
+# and no load on its outputs. A listed flop that is clocked or loaded is a
+# chain flop like any other.
+proc spare_state {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![tie_driven [$clock getNet]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Flip-flop names of the island table
+proc spare_flop_table {} {
+  if {![info exists ::spare_flop_table]} {
+    set ::spare_flop_table [dict create]
+    foreach island [spare_islands] {
+      foreach cell [spare_cells] {
+        lassign $cell role master_name
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master ne "NULL" && [$master isSequential]} {
+          dict set ::spare_flop_table [spare_name [lindex $island 0] $role] 1
+        }
+      }
+    }
+  }
+  return $::spare_flop_table
+}
+
+proc spare_listed {inst} {
+  return [dict exists [spare_flop_table] [plain_name $inst]]
+}
+
+proc is_spare_flop {inst} {
+  return [expr {[spare_state $inst] && [spare_listed $inst]}]
 }
 
 # ============================================================================
@@ -139,12 +205,7 @@ proc has_reset {inst} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
+  return [expr {![tie_driven [$iterm getNet]]}]
 }
 
 # Each chain ends on a register with reset, so that scan_out is known after
@@ -200,7 +261,15 @@ proc connect_chain {index chain} {
 
 proc scan_stitch {core_chains fabric_chains} {
   set domains [dict create clk_core {} clk_fabric {}]
+  set spares 0
   foreach inst [scan_flops] {
+    if {[spare_state $inst]} {
+      if {![spare_listed $inst]} {
+        error "scan: [plain_name $inst] has a tied clock and no load but is in no island of the table"
+      }
+      incr spares
+      continue
+    }
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $domains $root]} {
       error "scan: [plain_name $inst] is clocked from '$root'"
@@ -215,5 +284,8 @@ proc scan_stitch {core_chains fabric_chains} {
       puts "scan: chain $index on $clock, [llength $chain] flops"
       incr index
     }
+  }
+  if {$spares} {
+    puts "scan: $spares spare flops left off the chains"
   }
 }

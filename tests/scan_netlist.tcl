@@ -2,14 +2,12 @@
 # scan_netlist.tcl : scan netlist and chain list from a placed database
 # ============================================================================
 
+source [file join [file dirname [file normalize [info script]]] .. flow scan.tcl]
+
 set database $::env(SCAN_DB)
 set out_dir  $::env(SCAN_OUT)
 read_db $database
 set block [ord::get_db_block]
-
-proc plain_name {object} {
-  return [string map {\\ ""} [$object getName]]
-}
 
 # ============================================================================
 # Netlist
@@ -162,15 +160,28 @@ for {set index 0} {$index < $chain_count} {incr index} {
 close $list_file
 close $order_file
 
-# Every scan flop must sit on a chain
+# Every scan flop must sit on a chain, except the spare flops of the island
+# table, which are counted against it
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[is_spare_flop $inst]} {
+      incr spare_flops
+      continue
+    }
     incr scan_flops
     if {![dict exists $on_chain [$inst getId]]} {
       puts "scan_netlist: [plain_name $inst] is on no chain"
       incr errors
     }
+  }
+}
+set listed [dict size [spare_flop_table]]
+if {$listed || $spare_flops} {
+  puts "scan_netlist: $spare_flops spare flops off the chains, $listed in the island table"
+  if {$spare_flops != $listed} {
+    incr errors
   }
 }
 puts "scan_netlist: $chain_count chains, [dict size $on_chain] of $scan_flops scan flops on them"

@@ -54,7 +54,7 @@ if [ -n "$database" ]; then
   rm -f "$netlist" "$chains"
   SCAN_DB=$database SCAN_OUT=$out openroad -no_init -exit -threads 4 "$here/scan_netlist.tcl" \
     > "$out/scan_netlist.log" 2>&1 || { grep '^scan_netlist' "$out/scan_netlist.log"; fail "chain trace, see $out/scan_netlist.log"; }
-  grep '^scan_netlist: chain' "$out/scan_netlist.log"
+  grep -E '^scan_netlist: (chain|[0-9]+ spare)' "$out/scan_netlist.log"
 fi
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$chains" ] || fail "no chain list $chains"

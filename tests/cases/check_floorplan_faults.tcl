@@ -52,7 +52,7 @@ proc output_driver {net} {
 
 set tie ""
 foreach inst [scan_flops] {
-  if {![has_reset $inst]} {
+  if {![has_reset $inst] && ![is_spare_flop $inst]} {
     set tie [[$inst findITerm RESET_B] getNet]
     break
   }
@@ -69,6 +69,60 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} {
     [$inst findITerm VSS] disconnect
     break
+  }
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares are dont_touch, which odb enforces on every connection and move, so
+# each fault clears the flag and sets it back
+proc with_touch {objects body} {
+  set held {}
+  foreach object $objects {
+    lappend held [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $body
+  foreach object $objects flag $held {
+    $object setDoNotTouch $flag
+  }
+}
+
+set islands [spare_islands]
+if {[llength $islands]} {
+  set first  [lindex $islands 0 0]
+  set second [lindex $islands [expr {1 % [llength $islands]}] 0]
+  set third  [lindex $islands [expr {2 % [llength $islands]}] 0]
+
+  # A spare flip-flop whose output drives a new load, on no chain
+  set flop [$block findInst [spare_name $first flop0]]
+  set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] fault_spare_load]
+  set net [odb::dbNet_create $block fault_spare_load]
+  with_touch [list $flop] {
+    [$flop findITerm Q] connect $net
+  }
+  [$load findITerm A] connect $net
+  [$load findITerm VDD] connect [$block findNet VDD]
+  [$load findITerm VSS] connect [$block findNet VSS]
+  $load setLocation {*}[$flop getLocation]
+  $load setPlacementStatus PLACED
+
+  # A spare gate input off its tie
+  set gate [$block findInst [spare_name $second nand0]]
+  set input [$gate findITerm A]
+  with_touch [list $gate [$input getNet]] {
+    $input disconnect
+  }
+
+  # A spare gate two rows above its island
+  set moved [$block findInst [spare_name $third xor0]]
+  with_touch [list $moved] {
+    lassign [$moved getLocation] x y
+    $moved setPlacementStatus PLACED
+    $moved setLocation $x [expr {$y + 2 * [[$moved getMaster] getHeight]}]
+    $moved setPlacementStatus FIRM
   }
 }
 
