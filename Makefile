@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image congestion-map run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -340,6 +340,18 @@ congestion-map: flow/congestion_map.tcl flow/congestion_map.py
 	set -o pipefail; python3 flow/congestion_map.py $(CONGESTION_DIR)/routing.csv $(CONGESTION_DIR)/srams.txt \
 	  $(CONGESTION_PNG) 2>&1 | tee -a $(LOGS)/congestion_map.log
 	@test -s $(CONGESTION_PNG)
+
+# Placed logic and congestion around each spare island, against one or more
+# heat maps given as LABEL=CSV
+SPARE_DB        ?= $(RESULTS)/3_2_detail_place.odb
+CONGESTION_MAPS ?= map=$(CONGESTION_DIR)/routing.csv
+
+spare-sites: flow/spare_sites.py flow/spares.tcl
+	@test -f $(SPARE_DB) || { echo "spare-sites: no database $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(BUILD)/spares $(LOGS)
+	$(OPENROAD) <(echo "read_db $(SPARE_DB); source flow/spares.tcl; write_spare_density $(BUILD)/spares/density.txt") \
+	  > $(LOGS)/spare_sites.log 2>&1 || { tail -n 20 $(LOGS)/spare_sites.log; exit 1; }
+	set -o pipefail; python3 flow/spare_sites.py $(BUILD)/spares/density.txt $(CONGESTION_MAPS) | tee -a $(LOGS)/spare_sites.log
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/orfs

@@ -219,20 +219,74 @@ proc write_spare_marks {path} {
   set dbu [$block getDbUnitsPerMicron]
   set out [open $path w]
   foreach island [spare_islands] {
-    set boxes {}
-    foreach cell [spare_cells] {
-      set inst [$block findInst [spare_name [lindex $island 0] [lindex $cell 0]]]
-      if {$inst eq "NULL"} {
-        error "spares: [spare_name [lindex $island 0] [lindex $cell 0]] is missing"
-      }
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    puts $out [format "%.2f %.2f %.2f %.2f" {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]]
+    puts $out [format "%.2f %.2f %.2f %.2f" {*}[lmap value [spare_island_box $block $island] {expr {double($value) / $dbu}}]]
   }
   close $out
+}
+
+# Box around the spare cells of one island, ties left out
+proc spare_island_box {block island} {
+  set boxes {}
+  foreach cell [spare_cells] {
+    set inst [$block findInst [spare_name [lindex $island 0] [lindex $cell 0]]]
+    if {$inst eq "NULL"} {
+      error "spares: [spare_name [lindex $island 0] [lindex $cell 0]] is missing"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+}
+
+# ============================================================================
+# Placed logic around each island
+# ============================================================================
+
+# Share of the sites within 50 um of an island's box that standard cells
+# other than spares take, one line an island
+proc write_spare_density {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {50 * $dbu}]
+  set windows {}
+  foreach island [spare_islands] {
+    lassign [spare_island_box $block $island] x0 y0 x1 y1
+    lappend windows [list [lindex $island 0] [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
+      [expr {$x1 + $reach}] [expr {$y1 + $reach}] 0.0 0.0]
+  }
+
+  # Row area and cell area in each window
+  foreach row [$block getRows] {
+    spare_add_overlap windows 5 [$row getBBox]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+    spare_add_overlap windows 6 [$inst getBBox]
+  }
+  set out [open $path w]
+  foreach window $windows {
+    lassign $window name x0 y0 x1 y1 sites cells
+    puts $out [format "%s %.2f %.2f %.2f %.2f %.1f" $name {*}[lmap value [list $x0 $y0 $x1 $y1] \
+      {expr {double($value) / $dbu}}] [expr {$sites > 0 ? 100.0 * $cells / $sites : 0.0}]]
+  }
+  close $out
+}
+
+# Adds the overlap of a box with each window to one column of the windows
+proc spare_add_overlap {name column box} {
+  upvar $name windows
+  set index 0
+  foreach window $windows {
+    lassign $window island x0 y0 x1 y1
+    set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      lset windows $index $column [expr {[lindex $window $column] + double($dx) * $dy}]
+    }
+    incr index
+  }
 }
