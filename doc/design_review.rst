@@ -331,3 +331,82 @@ covers it.
        expected (specification 12.5).
      - IR check in the sign-off of release 2.0 (run R4: 0.118% VDD, 0.098%
        VSS)
+
+6 Release 2.1 Findings
+======================
+
+Section 13 of the plan (release 2.1, spare cells in the derivative) was
+reviewed by one reviewer with the requirements and the plan only, who worked
+its budgets, limits and mode changes through the flow as built for release
+2.0. The table lists each finding with its fix and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The project's scripts took every cell with a scan input as a chain
+       flip-flop and every register as clocked. With the 66 spare flip-flops
+       of 33 islands, whose clock, scan enable and reset are tied, stitching
+       stopped on a flip-flop clocked from nothing if the islands came first.
+       The floorplan check read 3,669 of 3,735 flip-flops on a chain and failed
+       its constrained-endpoint item, and the scan netlist simulation failed
+       its rule that every scan flip-flop is on a chain. An island check on the
+       placed database alone could not see a clock tree.
+     - high
+     - Islands are created right after scan stitching. Every own script knows
+       a spare flip-flop by its state (clock on a tie net, output unloaded)
+       and counts the spares against the island table, and the island items
+       also run on the database of the last ECO round (specification 13.6).
+     - floorplan check with a spare flip-flop planted as loaded and on no
+       chain, which failed on its scan and spare items (run Q2, record 2.24
+       of the run records); scan shift simulation through 8 chains with 0
+       wrong bits and 66 spares off the chains, and floorplan check with every
+       island item, passed on the last ECO round (run R5)
+   * - S2
+     - A mix taken from the block's cell usage and the don't-use list leaves
+       out the hold delay cell and the antenna diode, which a metal-only change
+       cannot add. Release 2.0's rounds added 29 hold buffers, ECO 1 needed 6
+       diodes for 288 rerouted nets, and at the fast corner ``sg13g2_buf_4``
+       gives about 0.06 ns against 0.26 ns for ``sg13g2_dlygate4sd3_1``.
+     - medium
+     - Each island carries one ``sg13g2_dlygate4sd3_1`` and two
+       ``sg13g2_antennanp``, because the don't-use list governs synthesis and
+       repair, not spares (specification 13.2).
+     - mix item of the floorplan check on the last ECO round, 33 islands of
+       16 cells and 5 ties, 0 differences (run R5)
+   * - S3
+     - An exception for the spares by name (``spare*``) in the frozen table
+       of a later ECO applies to every item, so the base-layer check would
+       ignore the very cells that a metal-only change touches, and a used
+       spare flip-flop resized to a wider master would pass. A scan check that sets spares
+       apart by name has the same gap.
+     - medium
+     - The later ECO keeps ``base_layers`` with no exception and excepts only
+       the spares it uses, for the items their use must change. Spare
+       flip-flops become ``dont_touch`` once the clock tree is built, and the
+       own checks find spares by the island table and their tied state
+       (specification 13.4, 13.7).
+     - island items on the last ECO round, masters and places as in the
+       table, every spare cell fixed and ``dont_touch``, 0 differences (run
+       R5); the frozen check belongs to the later ECO and is not run
+   * - S4
+     - The first estimates of about 235 um2 an island, about 35 islands and a
+       reach of about 141 um did not fit the floor. The gates and flip-flops
+       alone take about 258 um2, a 200 um grid leaves 26 to 32 points outside
+       the macros and halos, and cells below the coefficient pair and beside
+       the drive pins stood 211 to 239 um from the nearest grid point.
+     - low
+     - Count, area and reach are derived from the placed table, with points
+       added where the reach passed 200 um. The specification gives 33
+       islands of 321.1 um2, 0.50 points of utilization and a reach of
+       197.9 um, computed on the placement of release 2.0 (specification
+       13.1, 13.5).
+     - floorplan check on the placement of release 2.1, reach 197.7 um
+       against 210 um and utilization 60.2% (run R5)

@@ -20,7 +20,7 @@ The function, the ports and the register map are given in the block
 specification (Woodruff-CEM RF Plant Emulator) and the interface specification
 (Woodruff-CEM Interface Specification). Every figure below names the run that
 produced it, as recorded in the run records (Woodruff-CEM Runs). Run C2 is the
-release run of release 1.0, and sections 13 and 14 name the runs of the later
+release run of release 1.0, and sections 13 to 16 name the runs of the later
 releases. Coordinates are block coordinates in um, with the origin at the
 lower-left corner of the block boundary.
 
@@ -50,8 +50,9 @@ Release 1.0 is commit 70f9494, built by run C2 from commit df5af75, whose flow,
 constraint and RTL inputs are the same. C2 is one ``make signoff RECORD=1`` on a
 fresh clone with an empty HOME at 8 threads, which ran synthesis to GDS, three
 ECO rounds, every own check, the full sign-off run and the hand-off views, and
-ended SIGNOFF PASS (record 2.13 of the run records). The later releases are
-ECO 1 on release 1.0's routed layout.
+ended SIGNOFF PASS (record 2.13 of the run records). Releases 1.1 and 1.2 are
+ECO 1 on release 1.0's routed layout, and releases 2.0 and 2.1 are the compact
+derivative of sections 15 and 16.
 
 2 Pins
 ======
@@ -981,3 +982,84 @@ under ``build/compact/handoff``: GDS, LEF abstract, netlists, SPEF at three
 corners, Liberty for the three modes at three corners with the derate
 statement of section 14.3, and a constraint file for every mode and corner.
 ``check_views.py`` reads them back as for release 1.2.
+
+16 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with 33 islands of spare cells in its core, so that
+a fault found after tape-out can be fixed in a later release by a change to the
+metal and via layers alone (block specification, section 13). The function,
+the ID (0x5743_0002), the ports, the outline, the pins, the power grid, the
+clocks, the modes and the constraints are those of release 2.0. The floorplan,
+with the pins and the power grid, is built before the islands are placed, so
+section 15 holds for release 2.1 as written, except for its figures, which
+section 16.3 gives. ``make compact-handoff`` builds release 2.1's views as
+section 15.4 describes.
+
+16.1 Spare cells
+----------------
+
+The island table, with the place of each island, is in the block
+specification (Woodruff-CEM RF Plant Emulator), section 13.1, and the cells of
+an island are in its section 13.2. Each of the 33 islands holds 16 spare cells
+and 5 tie-low cells, 693 instances in all. The hand-off netlists contain them
+as instances of the block that connect to no port. Every spare input is on a
+tie net of its island, every spare output is unconnected, and the spare
+flip-flops are held in reset, on no scan chain and on no clock tree. The spares
+draw leakage current only. The table gives their names.
+
+=============  =============================  =====================
+object         name                           example
+=============  =============================  =====================
+spare cell     ``spare_<island>_<role><n>``   ``spare_c3r1_nand1``
+tie cell       ``spare_<island>_tie<n>``      ``spare_c3r1_tie2``
+tie net        ``spare_<island>_tie<n>_low``  ``spare_c3r1_tie2_low``
+=============  =============================  =====================
+
+A later release of the block may reconnect spares by a metal-only ECO. Such a
+release keeps every cell of release 2.1 with its master and place, and its
+pins and outline, so a chip that takes it changes only the metal and via masks
+over the block.
+
+16.2 What the chip must keep
+----------------------------
+
+The spares can serve a later fix only while they stay in the block as
+delivered. The chip must:
+
+* keep every spare cell, tie cell and tie net in each netlist of the block that
+  it uses, for LVS, timing, test or a flattened chip netlist. A netlist
+  clean-up that removes unloaded or constant logic deletes them as dead logic,
+  and LVS against the block's GDS then fails.
+* leave the spare and tie cells unsized, unmoved and tied as delivered, and
+  take their tied inputs and unconnected outputs as intended, not as faults
+  to repair.
+* leave the spare flip-flops out of the chip's scan chains and clock trees.
+* class the faults of the spare cells in its test generation as untestable,
+  because their inputs are tied and no output is observed, rather than as
+  untested logic of the block.
+
+16.3 Figures beside release 2.0
+-------------------------------
+
+The islands add 10,598 um2 of cells, computed from the kit's abstract, which
+raises the utilization by 0.5 points over release 2.0 (block specification,
+section 13.5). The table gives the figures that chip integration uses, as
+sign-off measured them.
+
+==============================================  ====================  ====================
+figure                                          release 2.0, run R4   release 2.1, run R5
+==============================================  ====================  ====================
+utilization after placement, routed             59.7%, 63.7%          60.2%, 64.2%
+``clk_core`` insertion, slow / typical / fast   2.129 / 1.367 /       2.172 / 1.394 /
+                                                0.946 ns              0.963 ns
+``clk_core`` port skew, slow                    0.257 ns              0.291 ns
+``clk_fabric`` port skew, slow                  0.046 ns              0.052 ns
+clock pin slew, typical                         117 ps                103 ps
+setup WNS, functional, slow                     +0.059 ns             +0.053 ns
+hold WNS, functional, fast                      +0.060 ns             +0.067 ns
+removal of ``rst_core_n`` at the core reset     +0.235 ns             +0.256 ns
+synchroniser, capture, fast
+worst removal, ``ahb_hresetn``, fast            +0.087 ns             +0.092 ns
+power on the workload, typical                  22.4 mW               22.5 mW
+==============================================  ====================  ====================

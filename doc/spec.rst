@@ -988,3 +988,321 @@ Release 2.0 is signed off at its own level, ``woodruff_cem_compact``, with a
 configuration of its own. It holds the limits of release 1.2 with the die goal
 of the compact outline (section 12.1). It has no frozen table, because release
 2.0 is a new layout and not an ECO.
+
+13 Release 2.1: Spare Cells
+===========================
+
+Release 2.1 is release 2.0 with 33 islands of spare cells in its core, so that a
+fault found after tape-out can be fixed by a change to the metal and via layers
+alone, which leaves the base layers and their masks as they are. The function,
+the ID (0x5743_0002), the pins, the outline, the macro places, the power grid,
+the modes, the constraints and the limits are those of release 2.0. Release 2.1
+is signed off at the same level, ``woodruff_cem_compact``, and the interface
+specification applies to it unchanged. A metal-only ECO that uses the spares is
+a later release.
+
+13.1 Islands and places
+-----------------------
+
+The islands stand on a grid of 200 um pitch in core coordinates, with points at
+x = 100 + 200i (i = 0 to 8) and y = 150 + 200j (j = 0 to 5). The point of
+column i and row j is named ``c<i>r<j>``. Among the grid offsets on a raster of
+20 um in x and 10 um in y, this one leaves the fewest standard cells of the
+placement of release 2.0 more than 200 um from the nearest kept point.
+
+The places were chosen for an island of 43.20 x 7.56 um, the cells alone,
+centred on its point. A point is dropped when its island would overlap an SRAM, a halo, the gap between the coefficient
+SRAMs, the north pin channel or the 20 um strip along the west or east core
+edge. The north pin channel lies between the halos of the two north SRAMs and
+runs from the south edge of those halos to the north core edge (section 12.4).
+Of the 54 points, 25 are dropped and 29 are kept.
+
+Four points are added where cells of release 2.0 stood more than 200 um from
+the nearest kept point. Each takes the name of the nearest dropped grid point.
+
+* ``c0r0`` in the south-west corner, just above the halo of the pipeline 1
+  waveguide, for the cells of the west edge strip and above that halo.
+* ``c7r0`` above the halo of the pipeline 1 circulator, for the cells of the
+  east edge strip and above that halo.
+* ``c0r3`` on the west edge just above the halo of the klystron table, for the
+  cells in the edge strip beside that halo, north of the drive pins.
+* ``c4r5`` at the south end of the north pin channel, for the pin buffers in
+  the channel.
+
+Three points are moved 50 um south, from y 950 to 900 (``c1r4``, ``c2r4`` and
+``c3r4``), because they stood in the densest tiles of release 2.0's congestion
+map at global routing. Over the island and 20 um around it their mean usage was
+74% to 85%, against a median of 70.6% over the map, and at y 900 it is 66% to
+71%. After the moves the mean usage at each island of release 2.0's map is
+between 57.7% and 79.2%.
+
+The table gives the lower-left corner of each island in core coordinates,
+21.60 um west and 3.78 um south of its point and snapped to the nearest site
+(0.48 um) and row (3.78 um). With the free sites of section 13.4 an island is
+48.00 x 7.56 um, and its centre lies within 4.3 um of its point.
+
+========  ==========  ==========  ==========================
+island    x (um)      y (um)      place
+========  ==========  ==========  ==========================
+``c0r0``  23.52       185.22      added
+``c4r0``  878.40      147.42      grid
+``c7r0``  1,573.44    185.22      added
+``c0r1``  78.24       347.76      grid
+``c1r1``  278.40      347.76      grid
+``c2r1``  478.56      347.76      grid
+``c3r1``  678.24      347.76      grid
+``c4r1``  878.40      347.76      grid
+``c5r1``  1,078.56    347.76      grid
+``c6r1``  1,278.24    347.76      grid
+``c7r1``  1,478.40    347.76      grid
+``c8r1``  1,678.56    347.76      grid
+``c0r2``  78.24       548.10      grid
+``c1r2``  278.40      548.10      grid
+``c2r2``  478.56      548.10      grid
+``c8r2``  1,678.56    548.10      grid
+``c0r3``  23.52       835.38      added
+``c3r3``  678.24      744.66      grid
+``c4r3``  878.40      744.66      grid
+``c5r3``  1,078.56    744.66      grid
+``c6r3``  1,278.24    744.66      grid
+``c7r3``  1,478.40    744.66      grid
+``c8r3``  1,678.56    744.66      grid
+``c0r4``  78.24       945.00      grid
+``c1r4``  278.40      895.86      grid, moved 50 um south
+``c2r4``  478.56      895.86      grid, moved 50 um south
+``c3r4``  678.24      895.86      grid, moved 50 um south
+``c4r4``  878.40      945.00      grid
+``c5r4``  1,078.56    945.00      grid
+``c6r4``  1,278.24    945.00      grid
+``c7r4``  1,478.40    945.00      grid
+``c8r4``  1,678.56    945.00      grid
+``c4r5``  863.52      997.92      added
+========  ==========  ==========  ==========================
+
+13.2 Mix
+--------
+
+Each island holds the same 16 spare cells. The logic follows the block's cell
+usage. In release 2.0's netlist the two-input NAND is the most common gate
+(10,754), followed by the XNOR and XOR (7,696 together), the NOR (5,975), the
+inverter (4,774), the buffer (3,816), the a21oi (3,062) and the o21ai (2,906).
+An island therefore carries two NAND, two NOR and two inverters and one of each
+other gate. XOR and XNOR gates are numerous because the datapath is
+arithmetic, and a metal fix seldom reworks an adder or a multiplier. One XOR is
+carried, and an XNOR is made from it and a spare inverter. The netlist has only
+17 two-input multiplexers, but one spare multiplexer adds a select that would
+otherwise take several spare gates.
+
+The block mostly uses the _1 drive, but each spare gate is the _2 drive where
+the kit has one (o21ai and xor2 exist only at _1). A spare drives a net that an
+ECO adds, which can be as long as the reach of section 13.5, rather than a
+neighbouring cell. The buffer is the _4 drive, for a long or heavily loaded net.
+
+The flip-flop is ``sg13g2_sdfrbpq_1``, the scan register of 3,586 of the
+block's 3,669 registers in release 2.0 (83 use ``sg13g2_sdfrbpq_2``). A spare
+can therefore stand in for a register of either clock domain with the same
+scan and reset pins.
+
+The hold delay cell and the antenna diode are on the don't-use list of
+synthesis and repair, so the block contains neither. A metal-only change cannot
+add either, and each island carries one ``sg13g2_dlygate4sd3_1`` and two
+``sg13g2_antennanp`` for that reason. Release 2.0's repair rounds added 29 hold
+buffers, and ECO 1 needed 6 diodes for 288 rerouted nets. At the fast corner
+``sg13g2_buf_4`` gives about 0.06 ns of delay and ``sg13g2_dlygate4sd3_1``
+about 0.26 ns. One delay cell therefore covers a hold miss that would take four
+or five buffers.
+
+The table lists the cells of one island with their widths from the kit's
+abstract and their outputs with all inputs low. The 16 spare cells have
+35 inputs in all. The roles are part of the names (section 13.4).
+
+======  ========================  =====  ============================  ==========  ===================
+role    master                    count  inputs                        width (um)  output, inputs low
+======  ========================  =====  ============================  ==========  ===================
+inv     ``sg13g2_inv_2``          2      A                             1.92        1
+buf     ``sg13g2_buf_4``          1      A                             3.84        0
+nand    ``sg13g2_nand2_2``        2      A, B                          2.88        1
+nor     ``sg13g2_nor2_2``         2      A, B                          2.88        1
+aoi     ``sg13g2_a21oi_2``        1      A1, A2, B1                    3.84        1
+oai     ``sg13g2_o21ai_1``        1      A1, A2, B1                    2.40        1
+xor     ``sg13g2_xor2_1``         1      A, B                          3.84        0
+mux     ``sg13g2_mux2_2``         1      A0, A1, S                     5.28        0
+flop    ``sg13g2_sdfrbpq_1``      2      CLK, D, RESET_B, SCD, SCE     16.80       0, held in reset
+delay   ``sg13g2_dlygate4sd3_1``  1      A                             4.32        0
+diode   ``sg13g2_antennanp``      2      A                             1.44        none
+tie     ``sg13g2_tielo``          5      none                          1.92        0
+======  ========================  =====  ============================  ==========  ===================
+
+13.3 Ties, reset and clock state
+--------------------------------
+
+Every spare input is held low by a tie-low cell of its island, the diode
+pins included. A tie holds at most 8 inputs, the kit's fanout limit (the
+default maximum fanout of its Liberty), and the inputs of one cell never span
+two ties. Taken in the order of section 13.2, the cells of an island need five
+ties, as the table shows.
+
+=====  ==================================================  ======
+tie    cells held                                          inputs
+=====  ==================================================  ======
+tie0   inv0, inv1, buf0, nand0, nand1                      7
+tie1   nor0, nor1, aoi0                                    7
+tie2   oai0, xor0, mux0                                    8
+tie3   flop0                                               5
+tie4   flop1, delay0, diode0, diode1                       8
+=====  ==================================================  ======
+
+The spare flip-flops have CLK, SCE, D and SCD low and RESET_B asserted, and
+stay in reset with Q at 0. With the gate outputs fixed by their tied inputs,
+every spare output is known from reset on. Spare outputs are left
+unconnected. No spare flip-flop is on a scan chain or a clock tree, and no
+spare cell switches in any mode.
+
+13.4 Placement, status and names
+--------------------------------
+
+The islands are created in the global placement stage, right after scan
+stitching, at the points of the table. Each island is two adjacent rows, the
+row at the table's y and the row above it. The spare cells in the order of
+section 13.2, and then the ties, are placed one at a time at the end of the
+shorter row, each followed by one free site, the padding of the placement
+rules (section 12.3), which the placement check applies to fixed cells too.
+This gives rows of 48.00 and 47.04 um. Each cell is placed on
+the site grid in the orientation of its row, checked clear of placement
+blockages, SRAMs and other fixed cells (the other islands included), and fixed
+at creation. Detailed placement then legalises the logic around the islands.
+
+The gates, the ties and the tie nets are ``dont_touch`` from creation. The
+flip-flops become ``dont_touch`` right after the clock tree is built, because
+a ``dont_touch`` flip-flop stops the tree builder (ODB-0370).
+
+The table gives the names. They are for reading, and the checks of section
+13.6 find the spares by the island table and their tied state.
+
+=============  =============================  =====================
+object         name                           example
+=============  =============================  =====================
+spare cell     ``spare_<island>_<role><n>``   ``spare_c3r1_nand1``
+tie cell       ``spare_<island>_tie<n>``      ``spare_c3r1_tie2``
+tie net        ``spare_<island>_tie<n>_low``  ``spare_c3r1_tie2_low``
+=============  =============================  =====================
+
+13.5 Size and reach
+-------------------
+
+The cells of one island are 84.96 um wide in all in the kit's abstract. At a
+row height of 3.78 um an island holds 321.1 um2 of cells, and the 33 islands
+hold 10,598 um2, which is 1.52% of the 696,500 um2 of standard cells of section
+12.1. Utilization, as section 8.1 defines it, rises by 10,598 um2 over the
+core's 2,113,097 um2, which is 0.50 points, from release 2.0's measured 59.7%
+to about 60.2%, inside 57% to 63%. The table gives the sum.
+
+=============================================  ============
+item                                           area (um2)
+=============================================  ============
+16 spare cells of one island                   284.9
+5 ties of one island                           36.3
+one island                                     321.1
+one island's box, 48.00 x 7.56 um              362.9
+33 islands                                     10,598
+=============================================  ============
+
+Release 2.1's placement measured 705,486 um2 of standard cells and a
+utilization of 60.2% (run R5), 0.5 points above release 2.0.
+
+The reach is the largest distance from the centre of a standard cell to the
+centre of its nearest island. With release 2.0's placement (54,558 standard
+cells) it is 197.9 um, at a cell just above the halo of the pipeline 1
+waveguide, and no cell is more than 200 um from an island. On release
+2.1's own placement the reach is 197.7 um (run R5), from a cell beside the
+south-east circulator's halo to island ``c7r0``.
+
+A net that an ECO adds to a spare is routed mostly on Metal2 and Metal3. The
+flow's Metal3 values, the larger of the two in capacitance, are 0.544 ohm and
+0.156 fF per um, and the capacitance is raised by 12% at the slow corner
+(section 9). The delay that a route of length L adds to its driver is
+estimated as R_d C L + 0.5 R C L², with R and C per um of wire. R_d is the
+slope of the driver's delay against load in the slow Liberty, at an input slew
+of 0.1 ns on the slower edge, which is 1.27 kohm for ``sg13g2_buf_4`` and
+2.70 kohm for ``sg13g2_inv_2``. The table gives the estimate for the reach as a
+straight line and for the longest Manhattan route between two points at that
+distance, which is √2 times as long. The last two columns give the sum for
+each driver.
+
+==================  ========  =======  ========  =========  ================  ================
+route               length    wire R   wire C,   0.5 RCL²   ``sg13g2_buf_4``  ``sg13g2_inv_2``
+                                       slow
+==================  ========  =======  ========  =========  ================  ================
+straight            197.9 um  108 ohm  34.7 fF   1.9 ps     0.046 ns          0.095 ns
+Manhattan           279.9 um  152 ohm  49.0 fF   3.7 ps     0.066 ns          0.136 ns
+==================  ========  =======  ========  =========  ================  ================
+
+The worst case, an ``sg13g2_inv_2`` on the Manhattan route, adds 0.136 ns.
+That is 1.6% of the 8.695 ns period of ``clk_core`` and about a third of its
+0.435 ns stage margin after the clock tree (section 9). An ``sg13g2_buf_4``
+adds 0.05 to 0.07 ns, and on Metal2 the figures are about 40% lower. A spare
+inserted into an existing net adds up to two such routes, one to the island
+and one back, besides the delay of the spare itself. The ECO that uses it is
+timed on extracted parasitics at sign-off, as any release is.
+
+13.6 Checks
+-----------
+
+Every target and own check of release 2.0 applies to release 2.1. Sign-off
+needs no entry for the spare gates or flip-flops.
+
+A spare flip-flop is known to the project's own scripts by its state (clock
+pin on a tie net, output unloaded), and the spares are counted against the
+island table. A flip-flop that is loaded, clocked or not in the table is a chain
+flip-flop and must be on a chain. This holds for scan stitching, for the
+floorplan and scan check with its constrained-endpoint item, and for the scan
+netlist simulation. The four-state reset simulation runs on the netlist with
+the spares in it, and no spare output may be unknown after reset.
+
+The floorplan and scan check has the island items below. They run on the
+placed database in CI and, at sign-off, on the database of the last ECO round,
+where the clock tree exists. On that database the utilization is reported
+only, because its band holds after global placement.
+
+=================  =============================================================
+item               rule
+=================  =============================================================
+``scan_spares``    spare flip-flops found by state and table, as many as the
+                   table holds
+``spare_mix``      each island holds the 16 spare cells of section 13.2 and its
+                   5 ties, and no other cell is named as a spare
+``spare_count``    33 islands, 528 spare cells and 165 ties found
+``spare_points``   each island in two rows from its point, with one free site
+                   after each cell
+``spare_inputs``   every spare input on a tie of its own island, at most 8 on a
+                   tie
+``spare_outputs``  no spare output loaded
+``spare_flops``    no spare flip-flop on a scan chain or a clock tree
+``spare_masters``  masters as in the table, placement status FIXED, and
+                   ``dont_touch`` as in section 13.4
+``spare_area``     area of the islands against the table's masters
+``spare_reach``    reach as defined in section 13.5, at most 210 um
+=================  =============================================================
+
+Every island item passed on release 2.1's placement and on the database of its
+last ECO round (run R5). On the last round the reach is 203.3 um, from a port
+buffer in the north pin channel to island ``c4r5``, because the flow's buffers
+and repair cells are then placed too.
+
+13.7 Use by a metal-only ECO
+----------------------------
+
+A fix that uses the spares is made as an ECO on release 2.1's routed layout, as
+for ECO 1 (section 10.5), with a sign-off configuration and a frozen table.
+The frozen table keeps ``base_layers`` with no exception for the spares,
+because a metal-only change leaves every cell, the spares included, with its
+master and place. Its exceptions name only the spares that the ECO uses, and
+only for the items that their use must change, such as the clock tree for a
+spare flip-flop that becomes a sink.
+
+A spare is used by moving its inputs from the tie net to the nets of the fix
+and connecting its output. A used spare flip-flop is clocked and loaded, so it
+is a chain flip-flop by the rule of section 13.6. It is connected to the reset
+of its clock domain and stitched into a chain of that domain, as the new
+registers of ECO 1 were. The delay cell is inserted before a hold endpoint,
+and a diode is connected to a net whose antenna ratio fails after rerouting.

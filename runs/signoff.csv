@@ -17,20 +17,20 @@ woodruff_cem,timed_endpoints,16733
 woodruff_cem,wire_length_um,2.81531e+06
 woodruff_cem_compact,bench_latency_cycles,44
 woodruff_cem_compact,bench_sample_cycles,16
-woodruff_cem_compact,cell_area_um2,780578
+woodruff_cem_compact,cell_area_um2,791360
 woodruff_cem_compact,core_area_um2,2.1131e+06
 woodruff_cem_compact,core_aspect,1.49995
 woodruff_cem_compact,die_area_um2,2.17786e+06
 woodruff_cem_compact,excepted_endpoints,510
 woodruff_cem_compact,exceptions,22
-woodruff_cem_compact,hold_slack_ns,0.060323
+woodruff_cem_compact,hold_slack_ns,0.067174
 woodruff_cem_compact,max_delays_ns,13.0425
 woodruff_cem_compact,period_ns,8.695
-woodruff_cem_compact,power_mw,22.4445
-woodruff_cem_compact,setup_slack_ns,0.059194
+woodruff_cem_compact,power_mw,22.4578
+woodruff_cem_compact,setup_slack_ns,0.053443
 woodruff_cem_compact,synth_cells,95247
 woodruff_cem_compact,timed_endpoints,25499
-woodruff_cem_compact,wire_length_um,2.64375e+06
+woodruff_cem_compact,wire_length_um,2.66982e+06
 woodruff_cem_eco1,bench_latency_cycles,44
 woodruff_cem_eco1,bench_sample_cycles,16
 woodruff_cem_eco1,cell_area_um2,787783

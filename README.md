@@ -10,44 +10,49 @@ eight cavities of one linac station. The controller under test sends one complex
 drive sample every 16 cycles of the 115 MHz core clock, and the block returns each
 cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
-flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs.
+flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs. Release 2.1
+carries 33 islands of spare cells, so that a later fix can change the metal
+layers alone.
 
-![Release 2.0, run R4](runs/woodruff_cem_compact.png)
+![Release 2.1, run R5](runs/woodruff_cem_compact_spares.png)
 
-Layout of release 2.0 after its last ECO round, from run R4.
+Layout of release 2.1 after its last ECO round, from run R5, with the spare
+islands marked.
 
 ## 1 Targets and Results
 
 The table gives the targets against sign-off's figures of run R3, the release
-run of release 1.2, and of run R4, the release run of release 2.0 at commit
-97a8e0f, which rebuilt release 1.2 beside it with the same figures. A figure of
+run of release 1.2, and of run R5, the release run of release 2.1 at commit
+936ac90, which rebuilt release 1.2 beside it with the same figures. A figure of
 another run names it. The stage margins and RC correlation of release 1.2 are
-those of release 1.0's stages, rebuilt unchanged in R3.
+those of release 1.0's stages, rebuilt unchanged in R3. Release 2.0's figures
+are in record 2.23 of the run records.
 
-| target | limit | release 1.2, run R3 | release 2.0, run R4 |
+| target | limit | release 1.2, run R3 | release 2.1, run R5 |
 |---|---|---|---|
-| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.059 ns |
-| hold WNS, fast | 0 ns | +0.065 ns | +0.060 ns |
-| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +6.153 ns |
+| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.053 ns |
+| hold WNS, fast | 0 ns | +0.065 ns | +0.067 ns |
+| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +5.928 ns |
 | setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | +1.145 and +7.362 ns |
-| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.553 and +6.407 ns |
-| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.257 ns, insertion delay 2.13 ns |
-| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.118% (1.42 mV), VSS 0.098% |
-| RC correlation, 500 worst paths, mean and worst | 3% and 10% | 1.52% and 5.61% | 1.71% and 5.46% |
-| utilization after global placement | 52% (1.x), 60% (2.0), ±3 points | 51.9%, 55.7% routed | 59.7%, 63.7% routed |
-| die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.0) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
-| clock pin slew, typical | 150 ps | 135 ps | 117 ps |
+| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.601 and +6.407 ns |
+| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.291 ns, insertion delay 2.17 ns |
+| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.119% (1.43 mV), VSS 0.116% |
+| RC correlation, 500 worst paths, mean and worst | 3% and 10% | 1.52% and 5.61% | 1.83% and 6.91% |
+| utilization after global placement | 52% (1.x), 60% (2.x), ±3 points | 51.9%, 55.7% routed | 60.2%, 64.2% routed |
+| die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.x) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
+| clock pin slew, typical | 150 ps | 135 ps | 103 ps |
 | DRC (main, front-end, back-end, well) | no marker | 0 markers | 0 markers |
 | LVS | clean | 12 of 12 clean | 12 of 12 clean |
 | routing and antennas | no violation | 0 and 0 | 0 and 0 |
-| power on the workload, typical | none set | 23.7 mW | 22.4 mW |
+| power on the workload, typical | none set | 23.7 mW | 22.5 mW |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
-| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.235 ns |
+| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.256 ns |
+| spare islands, items of the floorplan check on the last ECO round | as specified | none | 33 islands, every item passing, reach 203.3 um (197.7 um placed) |
 | sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` | PASS, also with `--release` |
 
 ## 2 Releases
 
-The table lists the releases. Runs R2, R3 and R4 rebuilt release 1.0 with its
+The table lists the releases. Runs R2 to R5 rebuilt release 1.0 with its
 18 recorded figures unchanged.
 
 | release | ID | commit | run | change |
@@ -56,6 +61,7 @@ The table lists the releases. Runs R2, R3 and R4 rebuilt release 1.0 with its
 | 1.1 | 0x5743_0002 | 7f92e11 | R2 | ECO 1 adds STATUS.SATURATED, signed off |
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
 | 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off |
+| 2.1 | 0x5743_0002 | 936ac90 | R5 | 2.0 with 33 spare-cell islands for a later metal-only fix, signed off |
 
 ## 3 Building and Testing
 
@@ -68,17 +74,17 @@ The table lists the main targets.
 
 | target | result |
 |---|---|
-| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, and release 1.x and release 2.0 side by side through global placement with the floorplan check and `signoff run --early` (15 minutes on a clean clone at 4 threads each) |
-| `make signoff` | release 1.0 to GDS, ECO 1 on it, every own check, sign-off compared with `runs/signoff.csv`, hand-off views, and release 2.0 beside them |
+| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, and release 1.x and release 2.1 side by side through global placement with the floorplan check and its planted faults and `signoff run --early` (15 minutes on a clean clone at 4 threads each) |
+| `make signoff` | release 1.0 to GDS, ECO 1 on it, every own check, sign-off compared with `runs/signoff.csv`, hand-off views, and release 2.1 beside them |
 | `make release-signoff` | the same for release 1.2 alone |
-| `RECORD=1`, `ECO1_RECORD=1`, `COMPACT_RECORD=1` | write every row, ECO 1's or release 2.0's to `runs/signoff.csv` |
-| `make compact-TARGET` | a target of release 2.0, such as `compact-ci-flow` |
-| `make handoff`, `make compact-handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks, for release 1.2 and release 2.0 |
+| `RECORD=1`, `ECO1_RECORD=1`, `COMPACT_RECORD=1` | write every row, ECO 1's or release 2.1's to `runs/signoff.csv` |
+| `make compact-TARGET` | a target of release 2.1, such as `compact-ci-flow`. `SPARE_ISLANDS=` (empty) builds release 2.0 |
+| `make handoff`, `make compact-handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks, for release 1.2 and release 2.1 |
 | `make drc-extra` | the kit's extra DRC rule set on ECO 1's GDS, outside sign-off |
 | `make platform`, `synth`, `place`, `cts`, `route`, `final`, `eco` | the flow's stages |
 | `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan` | own checks |
 | `make eco1-src`, `eco1-synth`, `eco1-layout`, `eco1-signoff`, `eco1-match-check` | ECO 1's patched copy, synthesis, layout, sign-off, matcher check |
-| `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image`, `congestion-map` | IR feed points, RC refit, slack by stage, layout pictures, congestion of a global route |
+| `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image`, `congestion-map`, `spare-sites` | IR feed points, RC refit, slack by stage, layout pictures, congestion of a global route, placed logic and congestion around each spare island |
 
 Each own check has a planted-fault target (`*-faults`) or a sign-off `[[fault]]`
 entry. The documents are:
@@ -91,8 +97,8 @@ entry. The documents are:
 
 ## 4 Open Items and Known Limits
 
-Releases 1.2 and 2.0 are signed off (run R4, record 2.23 of the run records),
-and `signoff/pending` is empty.
+Releases 1.2, 2.0 and 2.1 are signed off (runs R4 and R5, records 2.23 and
+2.25 of the run records), and `signoff/pending` is empty.
 
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
@@ -113,18 +119,19 @@ and `signoff/pending` is empty.
   not tried as a fourth full round on release 1.0's own database.
 - Capture mode runs at the shift clock, and no at-speed capture is signed off.
   On release 1.2 the removal of `rst_core_n` at the core reset synchroniser is
-  +0.003 ns at the fast corner (run R3). Release 2.0 repairs it in the flow and
-  reads +0.235 ns (run R4).
+  +0.003 ns at the fast corner (run R3). Releases 2.0 and 2.1 repair it in the
+  flow and read +0.235 ns (run R4) and +0.256 ns (run R5).
 - The ECO rounds' stamp holds the derivative's `ECO_PLACEMENT_TREES` setting,
   but not the kind of a round or ECO 1's own setting of it. Setup repair inside
   a full round runs on routed parasitics, and whether it meets the tree failure
   of RSZ-0074 when it adds buffers is untested.
 - The congestion map is drawn from a fresh global route of the stage's
   database, not from the stage's own routing.
-- Global routing's database does not always repeat byte for byte: in run R4,
-  release 1.x's `5_1_grt.odb` differed from an earlier build in 743 bytes whose
-  cause was not found, while its guides and placement read back equal and the
-  routed databases were equal (record 2.23).
+- Global routing's database does not always repeat byte for byte. In run R4,
+  release 1.x's `5_1_grt.odb` differed from an earlier build in 743 bytes, and
+  in run R5 release 2.1's differed from run Q2's, with equal logs. The cause was
+  not found, and the routed databases were equal each time (records 2.23 and
+  2.25).
 - The timing models carry no on-chip variation. The chip adds the derate and
   input-check margin of each model's header (integration notes, section 14.3),
   a margin checked on 12 input checks in functional mode at the slow corner
@@ -133,3 +140,7 @@ and `signoff/pending` is empty.
   shapes unobstructed (integration notes, section 11).
 - Sign-off's port-register skew, insertion delay and utilization figures stand
   in for own scripts, because the command measures them.
+- The spares are used by a later metal-only ECO, whose frozen check (base
+  layers with no exception for the spares) is not run in this release. The
+  hand-off check reads the netlist's ports but does not list the spare
+  instances, which the floorplan check counts on the last ECO round.
