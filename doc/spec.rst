@@ -1006,15 +1006,19 @@ a later release.
 
 The islands stand on a grid of 200 um pitch in core coordinates, with points at
 x = 100 + 200i (i = 0 to 8) and y = 150 + 200j (j = 0 to 5). The point of
-column i and row j is named ``c<i>r<j>``. Among the grid offsets on a raster of
-20 um in x and 10 um in y, this one leaves the fewest standard cells of the
-placement of release 2.0 more than 200 um from the nearest kept point.
+column i and row j is named ``c<i>r<j>``. The offset was chosen by a one-off
+search, which is not part of the flow, over the offsets on a raster of 20 um in
+x and 10 um in y, measured on the placement of release 2.0. With 29 kept points
+it leaves no standard cell more than 247 um from the nearest point, the least
+of any offset (an x offset of 80 um gives the same). The offsets that keep 35
+points leave cells up to 304 um away.
 
 The places were chosen for an island of 43.20 x 7.56 um, the cells alone,
-centred on its point. A point is dropped when its island would overlap an SRAM, a halo, the gap between the coefficient
-SRAMs, the north pin channel or the 20 um strip along the west or east core
-edge. The north pin channel lies between the halos of the two north SRAMs and
-runs from the south edge of those halos to the north core edge (section 12.4).
+centred on its point. A point is dropped when its island would overlap an SRAM,
+a halo, the gap between the coefficient SRAMs, the north pin channel or the
+20 um strip along the west or east core edge. The north pin channel lies
+between the halos of the two north SRAMs and runs from the south edge of those
+halos to the north core edge (section 12.4).
 Of the 54 points, 25 are dropped and 29 are kept.
 
 Four points are added where cells of release 2.0 stood more than 200 um from
@@ -1031,10 +1035,11 @@ the nearest kept point. Each takes the name of the nearest dropped grid point.
 
 Three points are moved 50 um south, from y 950 to 900 (``c1r4``, ``c2r4`` and
 ``c3r4``), because they stood in the densest tiles of release 2.0's congestion
-map at global routing. Over the island and 20 um around it their mean usage was
-74% to 85%, against a median of 70.6% over the map, and at y 900 it is 66% to
-71%. After the moves the mean usage at each island of release 2.0's map is
-between 57.7% and 79.2%.
+map at global routing. The same search read their mean usage over the island
+and 20 um around it as 74% to 85%, against a median of 70.6% over the map, and
+66% to 71% at y 900. ``make spare-sites`` reads the placed islands of release
+2.1 against the map over a window of 50 um around each island, where the means
+lie between 56.1% and 76.8% on release 2.0's map (run Q2).
 
 The table gives the lower-left corner of each island in core coordinates,
 21.60 um west and 3.78 um south of its point and snapped to the nearest site
@@ -1212,7 +1217,7 @@ utilization of 60.2% (run R5), 0.5 points above release 2.0.
 
 The reach is the largest distance from the centre of a standard cell to the
 centre of its nearest island. With release 2.0's placement (54,558 standard
-cells) it is 197.9 um, at a cell just above the halo of the pipeline 1
+cells) the search gives 197.9 um, at a cell just above the halo of the pipeline 1
 waveguide, and no cell is more than 200 um from an island. On release
 2.1's own placement the reach is 197.7 um (run R5), from a cell beside the
 south-east circulator's halo to island ``c7r0``.
