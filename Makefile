@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit clean FORCE
 all: eco
 
 # ============================================================================
@@ -408,11 +408,36 @@ rc-correlation:
 	set -o pipefail; PHASE=estimated RC_TABLE=$(RC_TABLE) $(OPENROAD) flow/rc_correlation.tcl 2>&1 \
 	  | tee $(LOGS)/rc_estimated.log | grep '^rc_correlation'
 
+.PHONY: rc-correlation-faults
+RC_FAULT = $(dir $(RC_TABLE))fault
+
+# The check must fail on an estimate whose data-path wire capacitance is 25%
+# high with the clock tree unchanged. It reads the path table that the last
+# rc-correlation run wrote, so that extraction is not run again.
+rc-correlation-faults:
+	@test -s $(RC_TABLE) && test -s $(RESULTS)/5_1_grt.odb || { echo "rc-correlation-faults: FAIL missing path table or database"; exit 1; }
+	@mkdir -p $(RC_FAULT) $(LOGS)
+	! PHASE=estimated RC_TABLE=$(RC_TABLE) RC_FAULT=$(RC_FAULT) REPORTS=$(RC_FAULT) $(OPENROAD) tests/cases/rc_correlation_fault.tcl \
+	  > $(LOGS)/rc_correlation_fault.log 2>&1
+	grep -E '^rc_correlation: FAIL data-path delay, paths [0-9]+, missing 0,' $(LOGS)/rc_correlation_fault.log
+
 # Per-layer and via RC fitted on the nets of the last build, for the platform
 rc-fit: rc-correlation
 	GRT_DB=$(RESULTS)/5_1_grt.odb PROBE_DIR=$(RC_PROBES) $(OPENROAD) flow/platform/rc_probe.tcl > $(LOGS)/rc_probe.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/rc_probe.log; exit 1; }
 	python3 flow/platform/fit_rc.py --probes $(RC_PROBES) --extracted $(RC_TABLE).spef --liberty $(SLOW_LIB_FILES)
+
+# Longest delay from scan_en and test_mode to the registers in shift mode, on
+# a layout and sign-off's extracted parasitics
+CONTROL_DB          ?= $(RESULTS)/7_3_eco.odb
+CONTROL_PARASITICS  ?= $(SIGNOFF_OUT)/parasitics
+CONTROL_REPORT      ?= $(REPORTS)/test_controls.txt
+
+test-controls:
+	@test -s $(CONTROL_DB) || { echo "test-controls: FAIL missing database $(CONTROL_DB)"; exit 1; }
+	@mkdir -p $(LOGS) $(dir $(CONTROL_REPORT))
+	set -o pipefail; CONTROL_DB=$(CONTROL_DB) CONTROL_PARASITICS=$(CONTROL_PARASITICS) CONTROL_REPORT=$(CONTROL_REPORT) \
+	  $(OPENROAD) flow/test_controls.tcl 2>&1 | tee $(LOGS)/test_controls.log | grep '^test_controls'
 
 # Flow and sign-off slack by stage and ECO round, for the run record
 RUN ?= this run
@@ -472,7 +497,7 @@ xcheck-faults:
 # ============================================================================
 
 SIGNOFF_OUT := $(OUT)/signoff/full
-OWN_CHECKS  := scan-sim xcheck gate-check stage-margins rc-correlation check-floorplan
+OWN_CHECKS  := scan-sim xcheck gate-check stage-margins rc-correlation rc-correlation-faults check-floorplan
 RECORD      ?= 0
 SIGNOFF_ARGS = $(if $(filter 1,$(RECORD)),--record)
 
@@ -505,6 +530,7 @@ release-signoff: $(RESULTS)/7_3_eco.gds $(ECO1_RESULTS)/1_synth.v
 	done; \
 	signoff run signoff/woodruff_cem.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory test-controls || { status=1; echo "signoff: test-controls failed"; }; \
 	wait $$layout || { status=1; echo "signoff: ECO 1 layout failed"; tail -n 30 $(ECO1_LOGS)/layout.log; }; \
 	grep -E '^(stage|eco1:|eco:)' $(ECO1_LOGS)/layout.log; \
 	$(MAKE) --no-print-directory eco1-signoff || { status=1; echo "signoff: ECO 1 failed"; }; \

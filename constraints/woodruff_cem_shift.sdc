@@ -35,12 +35,14 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ============================================================================
 
-# Shift mode: scan enabled, the core reset synchroniser bypassed, and both
-# resets held inactive so that the chains keep their contents
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# Shift mode: both resets held inactive so that the chains keep their
+# contents
 set_case_analysis 1 [get_ports rst_core_n]
 set_case_analysis 1 [get_ports ahb_hresetn]
+
+# scan_en and test_mode are left free, because the test program changes them
+# between shift and capture cycles at this period. Each change is timed from
+# the input budget below, and the functional paths are timed here too.
 
 # ============================================================================
 # Drivers and loads
@@ -92,8 +94,8 @@ set_output_delay {*}$fabric_arrival -min 0.0 $ahb_out
 set fabric_scan_delay [expr {0.25 * $fabric_period}]
 set_input_delay  {*}$fabric_arrival -max $fabric_scan_delay [get_ports {scan_in[7]}]
 set_input_delay  {*}$fabric_arrival -min 0.0                [get_ports {scan_in[7]}]
-set_input_delay  {*}$fabric_arrival -max $fabric_scan_delay -add_delay [get_ports {scan_en test_mode}]
-set_input_delay  {*}$fabric_arrival -min 0.0                -add_delay [get_ports {scan_en test_mode}]
+set_input_delay  {*}$fabric_arrival -max $fabric_scan_delay -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_arrival -min 0.0                -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric_arrival -max $fabric_scan_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_arrival -min 0.0                [get_ports {scan_out[7]}]
 
@@ -113,3 +115,9 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] 
 # nothing. Setup stays bounded by the maximum delays above.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# scan_en has an input delay against each clock, and reaches registers of
+# both. Its change is bounded at the shift period from the pin, so that its
+# delay against one clock is not held to the crossing bound at the registers
+# of the other. test_mode reaches clk_core registers only.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]

@@ -276,5 +276,7 @@ synchroniser, so ``rst_core_n`` resets the core registers directly from the pin,
 and the tester may pulse it, and ``ahb_hresetn``, between shifts. The test program
 pulses only one of the two clocks in a capture cycle, because the constraints
 time no path between the domains within one cycle (block specification, section
-11.1). ``scan_en`` and ``test_mode`` must settle before the first clock edge of
-a mode. Capture runs at the shift clock only: no at-speed capture is timed.
+11.1). ``scan_en`` and ``test_mode`` may change up to 10 ns after a clock edge of
+the shift period, and each change is timed to reach every register by the next
+edge (Woodruff-CEM Integration Notes, section 6.2). Capture runs at the shift
+clock only: no at-speed capture is timed.

@@ -771,6 +771,13 @@ keep their functional bound (8.695 ns, no hold check), as in the other modes. A
 program that pulses both clocks in one capture cycle must treat the values
 captured across the domains as unknown.
 
+The shift-mode constraints leave ``scan_en`` and ``test_mode`` free, so that a
+change of either pin between test cycles is timed at the 40 ns period from its
+10 ns scan budget. A maximum delay of 40 ns from each pin replaces its setup
+check, because the pin has a budget against both clocks and its delay against
+one clock would otherwise be held to the crossing bound at the registers of the
+other.
+
 Recovery and removal of both resets, and the clock-gating checks with
 ``test_mode`` at 1, are timed at the slow, typical and fast corners. The
 capture mode runs at the shift clock. No at-speed capture mode is part of

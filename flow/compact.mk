@@ -45,6 +45,7 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	  || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory test-controls || { status=1; echo "signoff: test-controls failed"; }; \
 	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff failed"; }; \
 	exit $$status
 

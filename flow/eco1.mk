@@ -107,6 +107,8 @@ eco1-signoff: $(ECO1_DB).gds
 	$(MAKE) --no-print-directory eco1-new-paths || { status=1; echo "signoff: eco1-new-paths failed"; }; \
 	signoff run signoff/woodruff_cem_eco1.toml $(if $(filter 1,$(ECO1_RECORD)),--record) --out $(ECO1_SIGNOFF_OUT) 2>&1 | tee $(ECO1_LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(ECO1_LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory test-controls CONTROL_DB=$(ECO1_DB).odb CONTROL_PARASITICS=$(ECO1_SIGNOFF_OUT)/parasitics \
+	  CONTROL_REPORT=$(ECO1_REPORTS)/test_controls.txt LOGS=$(ECO1_LOGS) || { status=1; echo "signoff: test-controls failed"; }; \
 	exit $$status
 
 # Sign-off's function group on the patched RTL, and its clock gates

@@ -42,12 +42,39 @@ repair_scan_hold 5_1_grt $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1 4
 # Extracted, the SRAMs were clocked up to 0.45 ns later against their launching
 # registers than these estimates show. Their clock pins get 0.6 ns of hold
 # uncertainty for this repair alone, which their inputs' setup slack allows.
-# Hold is repaired with the setup margins in place, as after the tree.
+# A pin uncertainty also replaces the clock's for setup. The pins therefore
+# carry their clock's setup uncertainty plus its stage margin, or the SRAM
+# inputs would be repaired with neither.
 set sram_clocks [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+foreach pin $sram_clocks {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "global_route: [get_full_name $pin] is reached by [llength $clocks] clocks, not one"
+  }
+  set clock [get_name $clocks]
+  set uncertainty [expr {[setup_uncertainty $clock] + [dict get $::env(SETUP_MARGIN_GRT) $clock]}]
+  set_clock_uncertainty -setup $uncertainty $pin
+}
 set_clock_uncertainty -hold 0.65 $sram_clocks
 repair_setup_with_margins $::env(SETUP_MARGIN_GRT) -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION_REPAIR)
-unset_clock_uncertainty -hold $sram_clocks
+unset_clock_uncertainty -setup -hold $sram_clocks
+
+# SRAM input setup, with the stage margin
+set sram_worst ""
+foreach path [find_timing_paths -to [get_cells *u_macro] -path_delay max -sort_by_slack -group_path_count 1] {
+  set clock [get_name [get_property $path endpoint_clock]]
+  set slack [expr {[get_property $path slack] - [dict get $::env(SETUP_MARGIN_GRT) $clock]}]
+  if {$sram_worst eq "" || $slack < $sram_worst} {
+    set sram_worst $slack
+    set sram_pin [get_full_name [get_property $path endpoint]]
+  }
+}
+if {$sram_worst eq ""} {
+  error "global_route: no setup path ends at an SRAM"
+}
+puts [format "sram_inputs: worst setup %.3f ns at %s" $sram_worst $sram_pin]
+
 set_dont_use $platform_dont_use
 if {$capture_hold} {
   repair_capture_hold 5_1_grt $::env(CAPTURE_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN) \

@@ -71,11 +71,11 @@ proc spread_rc {} {
 }
 
 # The flow times the functional mode with scan_en and test_mode free, so the
-# shift paths get repaired too. Sign-off holds them by case analysis per mode.
-# Their own setup is left out here: they are constant in functional mode and
-# switch only in shift mode, where sign-off times them at the 40 ns period.
-# Timed at the functional period, the scan enable tree read as the worst
-# setup path after global routing.
+# shift paths get repaired too. Their own setup is left out, because the test
+# program changes them only between test cycles at the 40 ns period, where
+# sign-off's shift mode times them from their 10 ns input budget. At the
+# functional period the scan enable tree, which reaches every scan register
+# and clock gate, would be the worst setup path.
 proc read_constraints {} {
   read_sdc $::env(PROJECT_ROOT)/constraints/woodruff_cem_func.sdc
   unset_case_analysis [get_ports scan_en]

@@ -5,7 +5,7 @@
 # Run twice. PHASE=extracted times the routed database with extracted
 # parasitics and writes its 500 worst setup paths. PHASE=estimated times the
 # same start and end points on the global-routed database with the global-route
-# estimate, compares the arrival times, and fails outside 3% mean or 10%
+# estimate, compares the data-path delays, and fails outside 3% mean or 10%
 # worst error, or when a path cannot be found.
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
@@ -21,10 +21,52 @@ proc pin_or_port {name} {
   return [get_ports $name]
 }
 
-# Arrival at the endpoint, clock network included, because a path that starts
-# at an SRAM output has almost no data delay of its own to compare
-proc path_arrival {path} {
-  return [get_property [lindex [get_property $path points] end] arrival]
+# The points of a path begin at the register or SRAM output, so the launching
+# clock pin is taken from the path's full pin list, which runs from the endpoint
+# back to the clock source. Of its two arrivals, the one whose tag holds the
+# launch's scene, clock and clock edge is used. An input port path has no pin
+# above the port and starts there, after its input delay.
+proc launch_pin {path} {
+  set start [[lindex [get_property $path points] 0] pin]
+  set pins [[$path path] pins]
+  set index [lsearch -exact $pins $start]
+  if {$index < 0} {
+    error "startpoint [get_full_name $start] not on its own path"
+  }
+  return [lindex $pins [expr {$index + 1}]]
+}
+
+proc path_kind {path} {
+  set clock_pin [launch_pin $path]
+  if {$clock_pin eq ""} {
+    return port
+  }
+  if {[get_property [get_cells -of_objects $clock_pin] is_memory]} {
+    return sram
+  }
+  return register
+}
+
+proc data_path_delay {path} {
+  set points [get_property $path points]
+  set start [lindex $points 0]
+  set launch [$start arrival]
+  set clock_pin [launch_pin $path]
+  if {$clock_pin ne ""} {
+    set key [lmap index {1 3 4} {lindex [$start tag] $index}]
+    set vertex [lindex [$clock_pin vertices] 0]
+    set launch ""
+    foreach transition {rise fall} {
+      set clock_path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+      if {[lmap index {1 3 4} {lindex [$clock_path tag] $index}] eq $key} {
+        set launch [$clock_path arrival]
+      }
+    }
+    if {$launch eq ""} {
+      error "no launching clock arrival at [get_full_name $clock_pin]"
+    }
+  }
+  return [sta::time_sta_ui [expr {[[lindex $points end] arrival] - $launch}]]
 }
 
 load_views
@@ -57,7 +99,7 @@ if {$::env(PHASE) eq "extracted"} {
   foreach entry [lrange [lsort -real -index 0 $ends] 0 [expr {$path_count - 1}]] {
     set path [lindex $entry 1]
     puts $out [format "%s %s %.4f" [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]] [path_arrival $path]]
+      [get_full_name [get_property $path endpoint]] [data_path_delay $path]]
   }
   close $out
   puts "rc_correlation: [llength $ends] paths timed, $path_count worst written"
@@ -73,11 +115,14 @@ global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 
 set report [open $reports/rc_correlation.txt w]
+puts $report "# data-path delay (ns) from the launching clock pin, or from the input port after its input delay"
+puts $report "# extracted estimated error(%) kind startpoint endpoint"
 set count 0
 set missing 0
 set total 0.0
 set worst 0.0
 set worst_path ""
+set kinds {}
 set in [open $table]
 while {[gets $in line] >= 0} {
   lassign $line start end extracted
@@ -87,9 +132,12 @@ while {[gets $in line] >= 0} {
     puts $report "missing $start $end"
     continue
   }
-  set estimated [path_arrival [lindex $paths 0]]
+  set path [lindex $paths 0]
+  set kind [path_kind $path]
+  set estimated [data_path_delay $path]
   set error [expr {100.0 * ($estimated - $extracted) / $extracted}]
-  puts $report [format "%8.4f %8.4f %7.2f %s %s" $extracted $estimated $error $start $end]
+  puts $report [format "%8.4f %8.4f %7.2f %-8s %s %s" $extracted $estimated $error $kind $start $end]
+  dict lappend kinds $kind $error
   set total [expr {$total + abs($error)}]
   if {abs($error) > abs($worst)} {
     set worst $error
@@ -103,8 +151,26 @@ if {$count == 0} {
   puts "rc_correlation: FAIL no path compared"
   exit 1
 }
+
+# Split by launch
+dict for {kind errors} $kinds {
+  set kind_total 0.0
+  set kind_worst 0.0
+  foreach error $errors {
+    set kind_total [expr {$kind_total + abs($error)}]
+    if {abs($error) > abs($kind_worst)} {
+      set kind_worst $error
+    }
+  }
+  set line [format "%s paths %d, mean error %.2f%%, worst %.2f%%" $kind [llength $errors] \
+    [expr {$kind_total / [llength $errors]}] $kind_worst]
+  puts $report $line
+  puts "rc_correlation: $line"
+}
+
 set mean [expr {$total / $count}]
-set summary [format "paths %d, missing %d, mean error %.2f%%, worst %.2f%% (%s)" $count $missing $mean $worst $worst_path]
+set summary [format "data-path delay, paths %d, missing %d, mean error %.2f%%, worst %.2f%% (%s)" \
+  $count $missing $mean $worst $worst_path]
 puts $report $summary
 close $report
 if {$missing > 0 || $mean > 3.0 || abs($worst) > 10.0} {

@@ -23,6 +23,12 @@ sdc  = ["constraints/woodruff_cem_func.sdc"]
 name = "shift"
 sdc  = ["constraints/woodruff_cem_shift.sdc"]
 
+# Test mode in shift mode, changed by the tester like the other test controls
+[[timing.port]]
+name      = ["test_mode"]
+modes     = ["shift"]
+input_pct = [0.0, 25.0]
+
 # Memories
 
 [[macro]]
@@ -59,8 +65,7 @@ reason = "core reset pin, asserted asynchronously and released through the core 
 [[crossing]]
 scheme = "reset"
 from   = ["u_host_core.core_running"]
-modes  = ["func"]
-reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser"
+reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser; shift mode leaves scan_en free, so the path is live there too"
 
 [[crossing]]
 scheme = "qualified"

@@ -28,6 +28,12 @@ sdc  = ["constraints/woodruff_cem_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/woodruff_cem_capture.sdc"]
 
+# Test mode in shift mode, changed by the tester like the other test controls
+[[timing.port]]
+name      = ["test_mode"]
+modes     = ["shift"]
+input_pct = [0.0, 25.0]
+
 # Core reset in capture mode, driven by the tester like the other test controls
 [[timing.port]]
 name      = ["rst_core_n"]
@@ -76,8 +82,7 @@ reason = "in capture mode test_mode bypasses the core reset synchroniser, so the
 [[crossing]]
 scheme = "reset"
 from   = ["u_host_core.core_running"]
-modes  = ["func", "capture"]
-reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser; in capture mode the core reset comes through the test bypass, and the crossing is the same"
+reason = "core running state, low from the core reset, clears the fabric's two-stage running synchroniser; in capture mode the core reset comes through the test bypass, and the crossing is the same; shift mode leaves scan_en free, so the path is live there too"
 
 [[crossing]]
 scheme = "qualified"
