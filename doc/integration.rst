@@ -319,11 +319,35 @@ pin                                    shift mode
 ``rst_core_n``, ``ahb_hresetn``        1
 =====================================  =================================
 
-Loading the longest chain takes 508 shift cycles, 20.32 us. The constraints
-hold ``scan_en`` and ``test_mode`` constant in each mode, so a change of either
-pin is not timed, and the test program must let it settle before the next clock
-edge. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is constrained and
-signed off from release 1.2 on (section 14).
+Loading the longest chain takes 508 shift cycles, 20.32 us. Capture with
+``scan_en`` at 0 and ``test_mode`` at 1 is constrained and signed off from
+release 1.2 on (section 14).
+
+The test program changes ``scan_en`` between shift and capture cycles, and
+``test_mode`` on entry to and exit from test. The shift-mode constraints leave
+both pins free, so each change is timed at the shift period. Either pin may
+change up to 10 ns after a clock edge, its scan budget, and must then reach
+every register by the next edge. ``test_mode`` reaches ``clk_core`` registers
+only and is timed against ``clk_core``. ``scan_en`` has its budget against both
+clocks, and a maximum delay of 40 ns from the pin stands in for its setup
+check, because its delay against one clock would otherwise be held to the
+8.695 ns crossing bound at the registers of the other. Hold from each pin is
+checked against the clock of its registers.
+
+The table gives the settle time of each pin, the longest delay from the pin to
+the registers and clock gates that it reaches, at the slow and fast corners with
+sign-off's extraction (run R6). ``scan_en`` reaches the scan enable of every
+scan register and clock gate, and ``test_mode`` the asynchronous reset of the
+core registers through the bypass of the core reset synchroniser.
+
+=============  ===========  ==================  ====================  ====================
+pin            release      endpoints           settle time, slow     settle time, fast
+=============  ===========  ==================  ====================  ====================
+``scan_en``    1.2          3,702               3.948 ns              1.493 ns
+``scan_en``    2.1          3,706               5.100 ns              1.850 ns
+``test_mode``  1.2          504                 3.214 ns              1.250 ns
+``test_mode``  2.1          504                 2.015 ns              0.796 ns
+=============  ===========  ==================  ====================  ====================
 
 6.3 Scan outputs in functional mode
 -----------------------------------
@@ -529,8 +553,9 @@ The views have the following known limits.
 * The Liberty models carry no on-chip variation, because ``write_timing_model``
   leaves the derates of the constraints out of its arcs. Section 14.3 gives
   what the chip must add.
-* In each model ``scan_en`` and ``test_mode`` have no arcs, because the mode's
-  constraints hold them constant.
+* In the shift-mode models ``scan_en`` has setup and hold arcs against both
+  clocks and ``test_mode`` against ``clk_core``. The functional and capture
+  models have no arcs for them, because those modes hold both pins constant.
 * The supplies VDD and VSS appear in the Liberty models as plain pins, not as
   ``pg_pin``.
 * The abstract obstructs Metal1 to TopMetal1 over the full width from the
@@ -669,20 +694,25 @@ fast corner. The flow's estimates at those corners carry the same factors.
 Two error classes remain that no per-layer value can follow. Nets shorter than
 25 um read up to twice their routed length, because the estimate joins each pin
 to the centre of its 7.2 um routing tile. Long, isolated Metal5 wires extract
-near 0.09 fF/um against a median of 0.14 fF/um. The table gives the correlation
-of delays from the global-route estimate with extraction on the 500 worst routed
-setup paths, the routed layout before the ECO, which holds the same netlist.
+near 0.09 fF/um against a median of 0.14 fF/um.
+
+The correlation compares, on the 500 worst setup paths of the routed layout
+before its ECO rounds at the slow corner, the data-path delay from the
+global-route estimate with extraction. A path's delay runs from the arrival at
+its launching clock pin, so that clock-to-output and the SRAM read delay count,
+or from an input port after its input delay, to the endpoint. The table gives
+the mean and worst error of run R6.
 
 =======================================  ===========  ===========
-figure                                   mean error   worst error
+layout                                   mean error   worst error
 =======================================  ===========  ===========
 limit                                    3%           10%
-stock RC, layout of run F2               5.4%         10.6%
-first fit, run S2 against its ECO        1.83%        9.98%
-first fit, run S2 before the ECO         1.75%        7.15%
-this fit, run S2 before the ECO          1.69%        6.51%
-this fit, run C2 before the ECO          1.52%        5.61%
+release 1.0, run R6                      2.04%        7.64%
+release 2.1, run R6                      2.00%        -8.73%
 =======================================  ===========  ===========
+
+The worst path of release 2.1 reads 0.598 ns short. Four nets of 141 to 350 um
+on it, mostly on Metal5, extract 21% to 31% above their estimate.
 
 12.5 Use by another block
 -------------------------

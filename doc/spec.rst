@@ -580,7 +580,9 @@ lowered by 12%, as the kit's maximum and minimum extraction read at sign-off. Sl
 30% inside their Liberty limits, which keeps weak cells off long wires, where
 delay grows fastest with the wire. After global routing, setup is repaired
 again to 150 ps on ``clk_core`` and 500 ps on ``clk_fabric``, because the routed
-estimate reads within 2% of extraction.
+estimate of a path's data-path delay, from its launching clock pin to its
+endpoint, reads about 2% from extraction on average and under 9% at worst
+(Woodruff-CEM Integration Notes, section 12.4).
 
 Hold is repaired at the fast corner with 50 ps of uncertainty and a margin of
 80 ps. No multicycle path is used.
@@ -773,10 +775,11 @@ captured across the domains as unknown.
 
 The shift-mode constraints leave ``scan_en`` and ``test_mode`` free, so that a
 change of either pin between test cycles is timed at the 40 ns period from its
-10 ns scan budget. A maximum delay of 40 ns from each pin replaces its setup
-check, because the pin has a budget against both clocks and its delay against
-one clock would otherwise be held to the crossing bound at the registers of the
-other.
+10 ns scan budget. ``test_mode`` reaches ``clk_core`` registers only and is
+timed against ``clk_core``. ``scan_en`` has its budget against both clocks, and
+a maximum delay of 40 ns from the pin replaces its setup check, because its
+delay against one clock would otherwise be held to the crossing bound at the
+registers of the other.
 
 Recovery and removal of both resets, and the clock-gating checks with
 ``test_mode`` at 1, are timed at the slow, typical and fast corners. The

@@ -30,8 +30,9 @@ report_corners 5_1_grt_before_repair
 # The routed wires show slew and load limits broken on long nets, setup paths
 # that placement estimates read short, and hold misses that they hid, mostly at
 # SRAM inputs, whose hold time reaches 1 ns at the slow corner. With the fitted
-# wire RC and the corners' spread, this estimate reads within 2% of extraction,
-# so setup is repaired here to a margin of its own.
+# wire RC and the corners' spread, this estimate of data-path delay reads about
+# 2% from extraction on average, so setup is repaired here to a margin of its
+# own.
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
   -max_utilization $::env(MAX_UTILIZATION_REPAIR)

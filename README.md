@@ -25,7 +25,7 @@ The table gives the targets against sign-off's figures of run R3, the release
 run of release 1.2, and of run R5, the release run of release 2.1 at commit
 936ac90, which rebuilt release 1.2 beside it with the same figures. A figure of
 another run names it. The stage margins and RC correlation of release 1.2 are
-those of release 1.0's stages, rebuilt unchanged in R3. Release 2.0's figures
+those of release 1.0's stages, rebuilt unchanged in R3 and R6. Release 2.0's figures
 are in record 2.23 of the run records.
 
 | target | limit | release 1.2, run R3 | release 2.1, run R5 |
@@ -37,7 +37,8 @@ are in record 2.23 of the run records.
 | setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.601 and +6.407 ns |
 | port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.291 ns, insertion delay 2.17 ns |
 | static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.119% (1.43 mV), VSS 0.116% |
-| RC correlation, 500 worst paths, mean and worst | 3% and 10% | 1.52% and 5.61% | 1.83% and 6.91% |
+| RC correlation, data-path delay of the 500 worst paths, mean and worst | 3% and 10% | 2.04% and 7.64% (run R6) | 2.00% and -8.73% (run R6) |
+| settle time of `scan_en` and `test_mode` in shift mode, slow | 40 ns period less the 10 ns budget and setup | 3.948 and 3.214 ns (run R6) | 5.100 and 2.015 ns (run R6) |
 | utilization after global placement | 52% (1.x), 60% (2.x), ±3 points | 51.9%, 55.7% routed | 60.2%, 64.2% routed |
 | die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.x) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
 | clock pin slew, typical | 150 ps | 135 ps | 103 ps |
@@ -48,12 +49,18 @@ are in record 2.23 of the run records.
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
 | capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.256 ns |
 | spare islands, items of the floorplan check on the last ECO round | as specified | none | 33 islands, every item passing, reach 203.3 um (197.7 um placed) |
-| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` | PASS, also with `--release` |
+| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` (runs R3 and R6) | PASS, also with `--release` (runs R5 and R6) |
 
 ## 2 Releases
 
 The table lists the releases. Runs R2 to R5 rebuilt release 1.0 with its
-18 recorded figures unchanged.
+18 recorded figures unchanged. Run R6 at commit 5def6a8 rebuilt releases 1.0,
+1.2 and 2.1 and signed them off again with the shift mode timing changes of
+`scan_en` and `test_mode`, the RC correlation on data-path delay and the SRAM
+clock uncertainty kept in the hold repair at global routing (record 2.26). Its
+layouts read the same slack, area, power and wire length, and four figures of
+each record changed, all from the shift mode's wider timing (record 2.27). Its
+hand-off views give both pins arcs in the shift-mode models.
 
 | release | ID | commit | run | change |
 |---|---|---|---|---|
@@ -83,6 +90,7 @@ The table lists the main targets.
 | `make drc-extra` | the kit's extra DRC rule set on ECO 1's GDS, outside sign-off |
 | `make platform`, `synth`, `place`, `cts`, `route`, `final`, `eco` | the flow's stages |
 | `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan` | own checks |
+| `make test-controls` | settle time of `scan_en` and `test_mode` on sign-off's extraction, after each sign-off of `make signoff` |
 | `make eco1-src`, `eco1-synth`, `eco1-layout`, `eco1-signoff`, `eco1-match-check` | ECO 1's patched copy, synthesis, layout, sign-off, matcher check |
 | `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image`, `congestion-map`, `spare-sites` | IR feed points, RC refit, slack by stage, layout pictures, congestion of a global route, placed logic and congestion around each spare island |
 
@@ -97,8 +105,8 @@ entry. The documents are:
 
 ## 4 Open Items and Known Limits
 
-Releases 1.2, 2.0 and 2.1 are signed off (runs R4 and R5, records 2.23 and
-2.25 of the run records), and `signoff/pending` is empty.
+Releases 1.2, 2.0 and 2.1 are signed off (runs R4, R5 and R6, records 2.23,
+2.25 and 2.27 of the run records), and `signoff/pending` is empty.
 
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
@@ -129,9 +137,10 @@ Releases 1.2, 2.0 and 2.1 are signed off (runs R4 and R5, records 2.23 and
   database, not from the stage's own routing.
 - Global routing's database does not always repeat byte for byte. In run R4,
   release 1.x's `5_1_grt.odb` differed from an earlier build in 743 bytes, and
-  in run R5 release 2.1's differed from run Q2's, with equal logs. The cause was
-  not found, and the routed databases were equal each time (records 2.23 and
-  2.25).
+  in run R5 release 2.1's differed from run Q2's, with equal logs. In run R6
+  release 1.x's differed from run V1's in 743 bytes again. The cause was not
+  found, and the routed databases were equal each time (records 2.23, 2.25 and
+  2.27).
 - The timing models carry no on-chip variation. The chip adds the derate and
   input-check margin of each model's header (integration notes, section 14.3),
   a margin checked on 12 input checks in functional mode at the slow corner
@@ -144,3 +153,15 @@ Releases 1.2, 2.0 and 2.1 are signed off (runs R4 and R5, records 2.23 and
   layers with no exception for the spares) is not run in this release. The
   hand-off check reads the netlist's ports but does not list the spare
   instances, which the floorplan check counts on the last ECO round.
+- The RC correlation's planted fault raises the data nets' estimated
+  capacitance by 25%. A rise of 12% moved data-path delay by about 4% and
+  passed on release 2.1, whose estimate reads 1.05% low on average (record
+  2.26). The error is taken of each path's own data-path delay, so a path of a
+  few picoseconds, such as a reset recovery path, would read a large error;
+  none is among the 500 paths of R6.
+- `scan_en`'s change is timed by a 40 ns maximum delay from the pin, which
+  leaves out the capture clock's arrival and the clock uncertainty, both
+  within about 0.5 ns, beside slack above 22 ns in run R6. Its hold is
+  checked against each clock as usual.
+- A comment in `flow/global_route.tcl` changed after run R6 (the RC figure it
+  quotes), so a later build reruns that stage and the stages after it.
