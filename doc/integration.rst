@@ -259,18 +259,20 @@ slack is at least the worst ``clk_core`` slack, +0.106 ns at the slow corner.
 Each reset acts on its own clock domain, and the values after each are given
 in the interface specification, section 6. The minimum lengths are derived in
 the block specification, section 5.3. They count cycles of both clocks, so both
-clocks must run while either reset is asserted. The table gives what the chip
-must provide.
+clocks must run while either reset is asserted. Both clocks may run slower than
+rated, and may stop while no reset is asserted. Each reset must be held for at
+least 5 ``clk_fabric`` cycles and 8 ``clk_core`` cycles, which is 100 ns at the
+rated clocks. The table gives what the chip must provide.
 
 ===============  ==============  =============================  ==============  ====================================
 reset            assertion       deassertion                    minimum length  timed as
 ===============  ==============  =============================  ==============  ====================================
 ``rst_core_n``   asynchronous    asynchronous, synchronised     100 ns          maximum delay of 4.348 ns from the
-                                 inside by two ``clk_core``     (5 fabric       pin to the synchroniser, no hold
-                                 stages                         cycles)         check
+                                 inside by two ``clk_core``     (5 fabric and   pin to the synchroniser, no hold
+                                 stages                         8 core cycles)  check
 ``ahb_hresetn``  asynchronous    synchronous to ``clk_fabric``  100 ns          AHB-Lite input of 9.0 ns, with
-                                 by the chip, as AHB-Lite       (5 fabric       recovery and removal checked
-                                 HRESETn                        cycles)
+                                 by the chip, as AHB-Lite       (5 fabric and   recovery and removal checked
+                                 HRESETn                        8 core cycles)
 ===============  ==============  =============================  ==============  ====================================
 
 With ``test_mode`` at 1 the core reset synchroniser is bypassed, so

@@ -69,10 +69,10 @@ in reset. ``drive_i`` and ``drive_q`` are read only with an accepted
 
 For an accepted sample registered at edge 0, pipeline P outputs local cavity c
 (c = 0 to 3, ``emuP_cavity`` = 4P + c) with ``emuP_valid`` high for one cycle,
-observable at edge 32 + 4c. The data and cavity outputs hold their values until
-the next valid. ``emuP_valid`` is 0 in reset, while frozen, and in every cycle
-without an output. The data outputs are not defined before the first output after
-power-up.
+observable at edge 32 + 4c. The data outputs hold their values until the next
+valid, and so does the cavity output, except that a core reset sets it to 4P.
+``emuP_valid`` is 0 in reset, while frozen, and in every cycle without an
+output. The data outputs are not defined before the first output after power-up.
 
 3 Register Map
 ==============
@@ -97,7 +97,7 @@ address        name        access  domain  content
 0x1200-0x13FF  COEF1       R/W     core    pipeline 1 coefficients
 =============  ==========  ======  ======  ===========================================
 
-Unused bits read as 0. c runs from 0 to 7.
+Unused bits read as 0 and are ignored on writes. c runs from 0 to 7.
 
 * CTRL reads back UPDATE_REQ and CLEAR_STATE. Its writes follow section 4.
 * STATUS.FROZEN is the fabric's synchronised copy of the core's acknowledge.
@@ -137,9 +137,10 @@ phase is registered on the fourth rising ``clk_fabric`` edge after that, or late
 returns SATURATED = 1. A read registered on an earlier edge may return 0 or 1.
 
 After ``ahb_hresetn`` rises, a STATUS read whose address phase is registered on
-the first or second rising ``clk_fabric`` edge returns OVERRUN = 0 and SATURATED =
-0, because the status synchronisers start at 0. Later reads return the core's
-flags. OVERRUN behaves the same way in release 1.0.
+the first or second rising ``clk_fabric`` edge returns FROZEN = 0, CORE_RESET = 0,
+OVERRUN = 0 and SATURATED = 0, because the status synchronisers restart as for a
+running core with no flag set. Later reads follow the core.
+Release 1.0 behaves the same way.
 
 4 Access Rules
 ==============
@@ -158,7 +159,9 @@ and high in the second) and changes nothing when any of these holds:
 * a write to ID or STATUS;
 * the rules below refuse it.
 
-A refused read returns 0 on ``ahb_hrdata``.
+A refused read returns 0 on ``ahb_hrdata``. A CTRL write refused by section 4.2,
+and a CAVITY write refused for its fields, gets the two-cycle ERROR after one OKAY
+wait state.
 
 4.2 CTRL and the update
 -----------------------
@@ -180,7 +183,10 @@ release.
 CAVITY, TABLE, COEF0 and COEF1 are accessible, for reads and writes, only while
 UPDATE_REQ is 1, FROZEN reads 1 and the core is out of reset. DROPS is accessible
 whenever the core is out of reset. Otherwise the transfer gets ERROR without
-starting a crossing.
+starting a crossing. A DROPS access taken on the first or second rising
+``clk_fabric`` edge after ``ahb_hresetn`` rises waits until the core's reset state
+has crossed, and ends with ERROR after up to two wait states if the core was in
+reset at the first of those edges.
 
 An accepted core-domain transfer holds ``ahb_hreadyout`` low until the crossing
 completes, and then gives OKAY with the read data. It may first wait for the
@@ -218,11 +224,13 @@ fabric reset during a frozen keep-state update      CLEAR_STATE becomes 1, so th
 fabric reset while a pass is in flight              the core finishes the pass, then freezes
 fabric reset during a crossing transfer             the core access is carried out or not; the
                                                     order is free. The transfer is lost
-core reset during a crossing transfer               ERROR, and a write may or may not have
-                                                    reached the memory. A transfer whose
-                                                    acknowledge was already crossing may end OKAY
+core reset during a crossing transfer               ERROR. The SRAM that the cut write
+                                                    addressed is not defined, and every other
+                                                    SRAM is kept. A transfer whose acknowledge
+                                                    was already crossing may end OKAY
 core-domain access while the core is in reset       ERROR
-access in the first cycle after ahb_hresetn rises   served normally
+access in the first cycle after ahb_hresetn rises   served normally, except a DROPS access
+                                                    while the core is in reset (section 4.3)
 access in the first cycle after rst_core_n rises    ERROR until STATUS.CORE_RESET reads 0
 fabric reset racing a release write                 the block ends frozen or running by the order
                                                     in which the core sees the request; the order
@@ -239,17 +247,20 @@ item                after ahb_hresetn            after rst_core_n
 ==================  ===========================  ==========================
 CTRL                0x3                          0x3, set by the fabric
 STATUS.FROZEN       1 once synchronised          1
-STATUS.CORE_RESET   follows the core             1 during the reset
+STATUS.CORE_RESET   reads 0 for 2 cycles, then   1 during the reset
+                    follows the core
 DROPS, OVERRUN      kept                         0
 SATURATED (1.1)     kept, reads 0 for 2 cycles   0
 CAVITY              kept                         d = 1, r = 1
 TABLE, COEF         kept                         kept
 cavity states       kept until the next release  0
 emuP_valid          running until passes end     0
+emuP_cavity         kept                         4P
 ==================  ===========================  ==========================
 
-Each reset must be held for at least 5 ``clk_fabric`` cycles (100 ns), as derived
-in the block specification, section 5.3.
+Each reset must be held for at least 5 ``clk_fabric`` cycles and 8 ``clk_core``
+cycles, which is 100 ns at the rated clocks, as derived in the block
+specification, section 5.3.
 
 7 Test Modes
 ============

@@ -70,7 +70,8 @@ drop count. A drive dropped while a sample is in flight, and not a multiple of 1
 cycles after the last accepted sample, also sets the sticky overrun flag. A
 controller that skips one sample therefore loses only that sample, because its
 next drive, 32 cycles after the last accepted one, is accepted. Drives during a
-core reset are not counted.
+core reset are not counted. Drives registered on the first two ``clk_core`` edges
+after ``rst_core_n`` rises are still in the core reset and are not counted.
 
 The rule keeps the multiplier issue table of section 3.6 free of conflicts.
 Passes start a multiple of 16 cycles apart or on an idle pipeline, and the units
@@ -101,9 +102,9 @@ The klystron output K[n] is the drive times a complex gain taken from the
    G      = table[index]
    K[n]   = Q(drive * G)
 
-Full-scale drive on one axis gives index 255, and full scale on both axes
-saturates the index at 511. The klystron pipeline is listed below. Its registers
-are clock gated and load only when a sample is in its stage.
+A drive of +32767 on one axis gives index 255, and one of -32768 gives 256. Full
+scale on both axes saturates the index at 511. The klystron pipeline is listed
+below. Its registers are clock gated and load only when a sample is in its stage.
 
 .. code-block:: text
 
@@ -240,10 +241,11 @@ clock-gated register, read at offset 5 and written at the end of offset 7.
 
 Each pipeline has its own east port group (section 2 of the interface
 specification). The output registers of local cavity c load at the end of offset
-14 and hold until the next load. The valid output is high for exactly one cycle,
-cycle 31 + 4c of the sample, and the cavity output carries the global index
-4p + c. Every cavity is output exactly once per accepted sample, and nothing is
-output for a dropped sample.
+14 and hold until the next load, except that a core reset sets the cavity output
+to 4p. The valid output is high for exactly one cycle, cycle 31 + 4c of the
+sample, and the cavity output carries the global index 4p + c. Every cavity is
+output exactly once per accepted sample, and nothing is output for a dropped
+sample.
 
 Latency is counted in rising edges of ``clk_core`` from the edge that registers an
 accepted ``drive_valid`` to the first edge at which a port observer can register
@@ -314,8 +316,10 @@ The sequence maps onto the thesis's four steps:
 1. The host writes CTRL with UPDATE_REQ = 1 and CLEAR_STATE at the value it
    wants, in one write.
 2. The core sees the request, accepts no new sample, lets every pass in flight
-   finish, and sets FROZEN. Until then it is refusing the request, as the thesis's
-   slave may (the retry time Tpr_ret).
+   finish, and sets FROZEN. It sets FROZEN at the end of the first cycle in which
+   it has seen the request and no sample is in flight, which is cycle 43 of the
+   last accepted sample when one is still in flight. Until then it is refusing the
+   request, as the thesis's slave may (the retry time Tpr_ret).
 3. The host rewrites the table, coefficients, delays and round trips (the
    application time Tpr_app). The request cannot be withdrawn in the meantime.
 4. The host writes CTRL with UPDATE_REQ = 0. When the core sees the request low,
@@ -362,34 +366,42 @@ CLEAR_STATE is 1.
 ``rst_core_n`` is asserted asynchronously and synchronised to ``clk_core`` inside
 the block (two stages). A core reset alone clears the cavity states, the step
 count, the sample number, the delays and round trips (to d = 1 and r = 1), the
-sequencer, the drop count, the overrun flag and the valid outputs. The core's
-copy of the update request resets to 1 and FROZEN to 1, so the core comes out of
-reset frozen and acknowledging. The fabric sees the core in reset through a
-synchroniser, reports it in STATUS, and sets UPDATE_REQ and CLEAR_STATE, so the
-core waits for a release and then starts from rest. A host access that a core
-reset cuts off ends with ERROR, and core-domain accesses get ERROR while the core
-is in reset. The SRAM contents are not defined after a core reset that cut off a
-host write, and the klystron table and coefficients are otherwise kept.
+sequencer, the drop count, the overrun flag, the valid outputs and the cavity
+outputs (``emuP_cavity`` to 4P). The core's copy of the update request resets to
+1 and FROZEN to 1, so the core comes out of reset frozen and acknowledging. The
+fabric sees the core in reset through a synchroniser, reports it in STATUS, and
+sets UPDATE_REQ and CLEAR_STATE, so the core waits for a release and then starts
+from rest. A host access that a core reset cuts off ends with ERROR, and
+core-domain accesses get ERROR while the core is in reset. A core reset keeps the
+klystron table and coefficients. After one that cut off a host write, the SRAM
+that the cut write addressed is not defined, and every other SRAM is kept.
 
 5.3 Minimum lengths
 -------------------
 
-Each reset must be held asserted for at least 5 ``clk_fabric`` cycles (100 ns).
-The table derives the bound.
+Both clocks may run slower than rated, and may stop while no reset is asserted.
+Each reset must be held for at least 5 ``clk_fabric`` cycles and 8 ``clk_core``
+cycles, which is 100 ns at the rated clocks. The table derives the bound.
 
 ===========================================================  ======================
 what the reset must clear                                    time
 ===========================================================  ======================
 core reset: the fabric synchroniser sees the core in reset   3 fabric cycles, 60 ns
 core reset: UPDATE_REQ is set before the core leaves reset   1 fabric cycle, 20 ns
-fabric reset: the core sees the crossing request low and     3 core cycles, 26 ns
+fabric reset: the core sees the crossing request low and     8 core cycles, 70 ns
 drops its acknowledge before the fabric's synchroniser
 leaves reset
 ===========================================================  ======================
 
-The first two rows add up to 80 ns, which is rounded up to 100 ns. The block
-behaves as described for any reset of at least that length, alone or together
-with the other reset, in any cycle of a crossing transfer.
+The first two rows add up to 4 fabric cycles, which is rounded up to 5. A core
+that has seen the request rise runs its access for four cycles and raises its
+acknowledge before it can drop it. If the fabric reset drops the request just
+after the core saw it rise, the acknowledge rises 5 core cycles later and falls 6
+core cycles after the drop. It falls 7 core cycles after a drop just before the
+synchroniser's second stage rises, and at most 8 when the first stage resolves
+late. The block behaves as described for any reset of at least the stated
+length, alone or together with the other reset, in any cycle of a crossing
+transfer.
 
 6 Host Crossing
 ===============
@@ -674,11 +686,12 @@ count, and a core reset clears it when the reset is asserted.
 10.3 Reset window
 -----------------
 
-The status synchronisers start at 0 after a fabric reset, while the core keeps
-its flags. A STATUS read whose address phase is registered on the first or the
-second rising ``clk_fabric`` edge after ``ahb_hresetn`` rises therefore returns
-OVERRUN = 0 and SATURATED = 0, and reads from the third edge on return the core's
-flags. Release 1.0 behaves the same way for OVERRUN.
+The core keeps its flags through a fabric reset. A STATUS read whose address
+phase is registered on the first or the second rising ``clk_fabric`` edge after
+``ahb_hresetn`` rises returns FROZEN = 0, CORE_RESET = 0, OVERRUN = 0 and
+SATURATED = 0, because the status synchronisers restart as for a running core with
+no flag set. Reads from the third edge on follow the core.
+Release 1.0 behaves the same way.
 
 10.4 Implementation
 -------------------
