@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit antenna-gds clean FORCE
 all: eco
 
 # ============================================================================
@@ -99,11 +99,16 @@ endif
 # Floorplan and power grid
 # ============================================================================
 
+# Settings of the diodes at the SRAMs, which the floorplan, placement,
+# global routing and the ECO rounds read
+MACRO_DIODE_SETTINGS = $(MACRO_DIODES) $(MACRO_DIODE_MASTER) $(MACRO_DIODE_REACH) $(MACRO_DIODE_LOAD_REACH)
+
 floorplan_INPUTS   = $(RESULTS)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl \
-                     $(STAGE_TCL) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
+                     flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES) $(PLATFORM_DIR)/settings.tcl
 floorplan_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(COEFFICIENT_GAP) \
                      $(MACRO_X_WEST) $(MACRO_X_EAST) $(MACRO_X_COEFFICIENT) $(NORTH_PIN_SPAN) $(PIN_DISTANCE) \
-                     $(CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
+                     $(CORNERS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS) $(MACRO_DIODE_SETTINGS) \
+                     $(MACRO_EDGE_BLOCKAGE)
 pdn_INPUTS         = $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_TCL) $(PLATFORM_DIR)/pdn.tcl
 
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -131,8 +136,8 @@ global_place_INPUTS   = $(RESULTS)/2_2_pdn.odb flow/global_place.tcl flow/scan.t
 global_place_SETTINGS = $(PLACE_DENSITY) $(PLACE_PADDING) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_FABRIC) $(SETUP_MARGIN_PLACE) \
                         $(MAX_UTILIZATION_REPAIR) $(MACRO_HALO) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) \
                         $(SPARE_ISLANDS) $(SPARE_MIX) $(SPARE_TIE_LOADS)
-detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl $(STAGE_TCL) $(SDC_FILES)
-detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING)
+detail_place_INPUTS   = $(RESULTS)/3_1_global_place.odb flow/detail_place.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
+detail_place_SETTINGS = $(SETUP_MARGIN_PLACE) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) $(MACRO_DIODE_SETTINGS)
 
 place: $(RESULTS)/3_2_detail_place.odb
 
@@ -152,9 +157,9 @@ endef
 # Clock trees
 # ============================================================================
 
-cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl flow/spares.tcl $(STAGE_TCL) $(SDC_FILES)
+cts_INPUTS   = $(RESULTS)/3_2_detail_place.odb flow/cts.tcl flow/report_corners.tcl flow/spares.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
 cts_SETTINGS = $(SETUP_MARGIN_CTS) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
-               $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(SPARE_ISLANDS) $(SPARE_MIX)
+               $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(SPARE_ISLANDS) $(SPARE_MIX) $(MACRO_DIODE_SETTINGS)
 
 cts: $(RESULTS)/4_1_cts.odb
 
@@ -165,9 +170,9 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 # Routing
 # ============================================================================
 
-global_route_INPUTS   = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+global_route_INPUTS   = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
 global_route_SETTINGS = $(SETUP_MARGIN_GRT) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
-                        $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
+                        $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(MACRO_DIODE_SETTINGS)
 detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) $(SDC_FILES)
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -229,9 +234,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(GDS_LYT)
 # and a last round only resizes. Its database is the one that sign-off judges.
 ECO_INPUT = $(OUT)/signoff/eco_$(1)/parasitics
 
-eco_INPUTS   = flow/eco.tcl flow/report_corners.tcl $(STAGE_TCL) $(SDC_FILES)
+eco_INPUTS   = flow/eco.tcl flow/report_corners.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
 eco_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CAPTURE_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_SLEW_MARGIN) \
-               $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) $(ECO_PLACEMENT_TREES) $(TYP_LIB_FILES)
+               $(ECO_CAP_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) $(ECO_PLACEMENT_TREES) $(TYP_LIB_FILES) \
+               $(MACRO_DIODE_SETTINGS)
 
 eco: $(RESULTS)/7_3_eco.gds
 
@@ -261,6 +267,35 @@ $(eval $(call eco_round,7_2_eco,7_3_eco,timing))
 $(RESULTS)/7_3_eco.gds: $(RESULTS)/7_3_eco.odb $(GDS_LYT)
 	$(call stream_gds,7_3_eco)
 
+# ============================================================================
+# Antenna rules on the GDS
+# ============================================================================
+
+# The kit's antenna deck, copied at run time with a diffusion counted only
+# from the layer whose metal joins it to the gate, on the last round's GDS.
+# The copy must hold its three changes. A ratio above ANTENNA_FAIL fails, one
+# above the rule's ANTENNA_LIMIT up to that is listed as a miss.
+ANTENNA_GDS     ?= $(RESULTS)/7_3_eco.gds
+ANTENNA_OUT     := $(BUILD)/antenna
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+
+antenna-gds: $(ANTENNA_GDS) flow/antenna_gds.py
+	@mkdir -p $(ANTENNA_OUT) $(LOGS)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@grep -qF "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc && grep -qF '{ "d" => diode, var =>' $(ANTENNA_OUT)/strict.drc \
+	  && grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_OUT)/strict.drc \
+	  && grep -qF "script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc \
+	  || { echo "antenna_gds: the deck's copy lacks one of its changes"; exit 1; }
+	set -o pipefail; /usr/bin/time -f 'antenna_gds %e s %M kB' klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) \
+	  -rd topcell=$(DESIGN_NAME) -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) 2>&1 \
+	  | tee $(LOGS)/antenna_gds.log | grep -E '^antenna_gds|ERROR|Error' || true
+	@! grep -qE 'ERROR|Error' $(LOGS)/antenna_gds.log || { echo "antenna_gds: the deck stopped"; exit 1; }
+	set -o pipefail; python3 flow/antenna_gds.py $(ANTENNA_OUT)/antenna.lyrdb --limit $(ANTENNA_LIMIT) --fail $(ANTENNA_FAIL) \
+	  | tee $(LOGS)/antenna_gds_markers.log
+
 # Any script in a session with the flow's views and settings
 tcl:
 	$(OPENROAD) $(SCRIPT)
@@ -269,24 +304,27 @@ tcl:
 # Checks
 # ============================================================================
 
-CHECK_DB  ?= $(RESULTS)/3_1_global_place.odb
-CHECK_LOG ?= $(LOGS)/check_floorplan.log
-FAULTY_DB := $(BUILD)/check_faults/faulty.odb
+CHECK_DB     ?= $(RESULTS)/3_1_global_place.odb
+CHECK_DIODES ?= 0
+CHECK_LOG    ?= $(LOGS)/check_floorplan.log
+FAULTY_DB    := $(BUILD)/check_faults/faulty.odb
 
 check-floorplan: $(CHECK_DB)
 	@mkdir -p $(LOGS)
-	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	set -o pipefail; CHECK_DB=$(CHECK_DB) CHECK_DIODES=$(CHECK_DIODES) $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	  | tee $(CHECK_LOG) | grep -E '^(PASS|FAIL|NOTE|check_floorplan|Error)'
 	@grep -q '^check_floorplan: PASS' $(CHECK_LOG)
 
 # The check must fail on a database with planted faults, each on its own item
 check-floorplan-faults: $(CHECK_DB)
 	@mkdir -p $(dir $(FAULTY_DB)) $(LOGS)
-	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
-	! CHECK_DB=$(FAULTY_DB) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
+	CHECK_DB=$(CHECK_DB) CHECK_DIODES=$(CHECK_DIODES) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
+	! CHECK_DB=$(FAULTY_DB) CHECK_DIODES=$(CHECK_DIODES) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_faulty.log
 	@for item in macro_orientation macro_pins pin_sides scan_chain scan_end supply_nets \
-	  $(if $(strip $(SPARE_ISLANDS)),scan_spares spare_outputs spare_inputs spare_points); do \
+	  $(if $(strip $(SPARE_ISLANDS)),scan_spares spare_outputs spare_inputs spare_points) \
+	  $(if $(filter 1,$(MACRO_DIODES)),macro_diode_cells) \
+	  $(if $(filter 1,$(CHECK_DIODES)),macro_diode_inputs macro_diode_loads); do \
 	  grep -q "^FAIL  $$item " $(LOGS)/check_floorplan_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 

@@ -1334,3 +1334,128 @@ is a chain flip-flop by the rule of section 13.6. It is connected to the reset
 of its clock domain and stitched into a chain of that domain, as the new
 registers of ECO 1 were. The delay cell is inserted before a hold endpoint,
 and a diode is connected to a net whose antenna ratio fails after rerouting.
+
+14 Release 2.2: Diodes at the SRAMs
+===================================
+
+Release 2.2 is release 2.1 with a diffusion of its own beside each SRAM input
+and a diode beside each cell input that an SRAM output drives, so that the
+antenna rule holds on the GDS whatever route a net takes. The function, the ID
+(0x5743_0002), the pins, the outline, the macro places, the power grid, the
+spare islands, the modes, the constraints and the limits are those of release
+2.1. Release 2.2 is signed off at the same level, ``woodruff_cem_compact``,
+and the interface specification applies to it unchanged. The flow builds
+release 2.1 with ``MACRO_DIODES = 0``.
+
+14.1 Antenna rule at the SRAMs
+------------------------------
+
+The kit's antenna rules bound the area of the metal joined to a gate, summed
+over the layers, to 200 times the gate's area where no diode protects it. A
+diffusion protects the gate only from the layer whose metal first joins it to
+that gate, because the metal above is not yet made while the lower layers are
+etched. Sign-off's antenna check runs the router's check on the routed wires,
+which found no violation on release 2.1 (run R5). The kit's antenna deck, as
+shipped, takes any diffusion on a net as a protection on every layer.
+
+A copy of the kit's deck that counts a diffusion only from the layer that
+joins it (section 14.4) marked four gates in release 2.1's GDS (run A1). Three
+are read-address inputs of pipeline 0's two-port SRAMs, driven from 150 um or
+more away, whose route reaches Metal3 before it joins the driver. The fourth is
+a hold cell's input on a scan path.
+
+===============================================================  ===========  =====
+gate                                                             first layer  ratio
+===============================================================  ===========  =====
+``g_pipeline[0].u_pipeline.u_waveguide_ram.u_macro/B_ADDR[1]``   Metal3       238.3
+``g_pipeline[0].u_pipeline.u_circulator_ram.u_macro/B_ADDR[6]``  Metal3       230.5
+``g_pipeline[0].u_pipeline.u_waveguide_ram.u_macro/B_ADDR[6]``   Metal3       213.7
+``scan_hold_4_1_cts_10913525/A``                                 Metal2       201.5
+===============================================================  ===========  =====
+
+A diode added where the router's check finds a fault cannot cover these, and a
+new route moves such faults to other nets. Each SRAM input and each SRAM load
+therefore gets a diffusion by construction.
+
+14.2 Diffusions at the SRAM inputs
+----------------------------------
+
+Each of the 1,944 signal inputs of the seven SRAMs that have a net gets a
+diffusion of its own, placed by the floorplan before any logic: 308 on each
+two-port SRAM, 278 on each coefficient SRAM and 156 on the klystron table. The
+floorplan takes each SRAM's inputs west to east and puts each diffusion on
+the free site nearest across from its pin, in the first four rows outside the
+40 um halo on the pin side, with the placement padding beside it and clear of
+the spare islands' places. The cells are fixed, so that placement works
+around them.
+
+* A tied input keeps the tie cell that the floorplan's tie repair made for it
+  alone (1,411 inputs, BIST pins, bit masks, delay settings and unused
+  inputs). The tie cell is moved to the input's site, and its output
+  diffusion, 0.30 um2 for ``sg13g2_tielo`` and 0.39 um2 for ``sg13g2_tiehi``,
+  protects the gate as a diode does: the kit's deck takes a diffusion of more
+  than 0.16 um2 as a diode.
+* A driven input gets an ``sg13g2_antennanp`` (533 inputs), named
+  ``macro_diode_<m>_<p>``, where m numbers the SRAM in the order of its
+  instance name and p is the pin's place among its master's terminals. The
+  diodes of the 11 SRAM clock inputs join their nets at global routing, since
+  a diode on a clock net stops the tree builder's latency balancing.
+
+At the floorplan each cell's centre stands at most 56.7 um from its pin, of
+which 40 um is the halo. Placement and the clock tree insert
+buffers and hold cells before SRAM inputs, so global routing and each ECO
+round reconnect each diode to the net that its pin is on; the net that the
+repair left behind loses it. Ties are not split by repair.
+
+The 533 diodes add 2,900 um2 of cells, 0.14 points of utilization. The tie
+cells were in the block before and only move.
+
+14.3 Diodes at the SRAM loads
+-----------------------------
+
+Each cell input that an SRAM output drives, 288 inputs of read-data registers
+after placement, gets a ``sg13g2_antennanp`` on its cell's place after
+detailed placement, legalized with only the cells within 20 um free to move.
+These loads stand in the crowded rows beside the SRAMs, where the later
+legalizations of the clock tree, global routing and the ECO rounds would move
+them away from their diodes, so each of those holds the loads and their
+diodes in place. Repair may still put a buffer before a load or resize it.
+Global routing and each ECO round therefore place a diode again for a load
+that has none within 30 um on its net, moving a load diode that serves no
+load within 30 um before making a new one (``macro_load_diode_<stage>_<n>``),
+and look again after legalizing, up to three times.
+
+14.4 Checks
+-----------
+
+The floorplan and scan check has three items for the diffusions. The first
+runs on every database, the placed one in CI included. The other two run on
+the database of the last ECO round at sign-off, since repair moves diodes
+between nets up to then.
+
+==========================  =======================================================
+item                        rule
+==========================  =======================================================
+``macro_diode_cells``       every SRAM input has its own fixed diode or tie cell,
+                            the cell's centre within 60 um of the pin
+``macro_diode_inputs``      every SRAM input has a diode or a tie cell's output on
+                            its net within 60 um of its pin
+``macro_diode_loads``       every cell input that an SRAM output drives has a diode
+                            on its net within 30 um
+==========================  =======================================================
+
+Distances are taken along x and y, between pin centres for the last two
+items. The planted faults of the check remove one input diode, which must
+fail the first item. On the last round's database they also take the diodes
+of one SRAM input off its net and replace those of one SRAM load by the
+diode farthest from it, which must fail the other two.
+
+``make compact-antenna-gds`` runs a copy of the kit's antenna deck on the last
+round's GDS. The copy is made at run time, with three changes: a diffusion
+counts only on the layers at and above the one whose metal joins it, every
+gate is then judged against the ratio without a diode, and the deck's own
+folder is named. The target checks that the copy holds the changes. Each marked gate
+is listed once, at its lowest marked layer and with its highest cumulative
+ratio. A ratio above 220 fails, and one from 200 to 220 may stand and is
+listed as a miss. The deck runs at 4 threads and took 11 minutes on release
+2.1 (run A1), where it failed on the two gates above 220.

@@ -864,6 +864,115 @@ if {![llength $islands] && ![llength $spare_named]} {
 }
 
 # ============================================================================
+# Antenna diodes at the SRAMs
+# ============================================================================
+
+# Repair moves the diodes between nets up to global routing, so they are
+# judged on a routed database, where CHECK_DIODES is 1: every SRAM input has
+# a diode or the output of a tie cell on its net within its reach, and every
+# cell input that an SRAM output drives a diode
+proc nearest_diode {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set ties [list [lindex $::platform_tie_low 0] [lindex $::platform_tie_high 0]]
+  set nearest Inf
+  foreach other [[$iterm getNet] getITerms] {
+    set master [[[$other getInst] getMaster] getName]
+    if {$master ne $::env(MACRO_DIODE_MASTER) && !($master in $ties && [$other isOutputSignal])} continue
+    set pin [$other getBBox]
+    set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2.0 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2.0 - $y)}]
+    set nearest [expr {min($nearest, $distance / $::dbu)}]
+  }
+  return $nearest
+}
+
+# Each SRAM input's own cell, fixed at the floorplan: its diode, named by the
+# SRAM's place in name order and the pin's among its master's terminals, or
+# its tie cell, within reach of the pin whatever net it is on
+if {$::env(MACRO_DIODES)} {
+  set ties [list [lindex $platform_tie_low 0] [lindex $platform_tie_high 0]]
+  set srams [lsort [lmap inst $macros {$inst getName}]]
+  set count 0
+  set worst 0.0
+  set missing {}
+  foreach name $srams {
+    set inst [$block findInst $name]
+    set index 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      set iterm [$inst getITerm $mterm]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        incr count
+        set cell [$block findInst "macro_diode_[lsearch -exact $srams $name]_$index"]
+        if {$cell eq "NULL" && [llength [$net getITerms]] == 2} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $ties} {
+              set cell [$other getInst]
+            }
+          }
+        }
+        set pin [$iterm getBBox]
+        if {$cell eq "NULL" || [$cell getPlacementStatus] ni {FIRM LOCKED COVER}} {
+          lappend missing "[plain_name $inst]/[$mterm getName]"
+        } else {
+          set box [$cell getBBox]
+          set distance [expr {(abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) +
+                               abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax])) / 2.0 / $dbu}]
+          if {$distance > $::env(MACRO_DIODE_REACH)} {
+            lappend missing "[plain_name $inst]/[$mterm getName]"
+          }
+          set worst [expr {max($worst, $distance)}]
+        }
+      }
+      incr index
+    }
+  }
+  verdict [expr {$count && ![llength $missing]}] macro_diode_cells \
+    [format "%d SRAM inputs, own fixed cell at most %.1f um away (limit %s um), %d without: %s" \
+      $count $worst $::env(MACRO_DIODE_REACH) [llength $missing] [lrange $missing 0 2]]
+}
+
+if {![info exists ::env(CHECK_DIODES)] || !$::env(CHECK_DIODES)} {
+  puts "NOTE  diodes on the SRAM nets are judged on a routed database (CHECK_DIODES = 1)"
+} else {
+  set sram_inputs {}
+  set sram_loads {}
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        lappend sram_inputs $iterm
+        continue
+      }
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::env(MACRO_DIODE_MASTER)} {
+          lappend sram_loads $load
+        }
+      }
+    }
+  }
+  foreach item {macro_diode_inputs macro_diode_loads} pins [list $sram_inputs $sram_loads] \
+    reach [list $::env(MACRO_DIODE_REACH) $::env(MACRO_DIODE_LOAD_REACH)] {
+    set worst 0.0
+    set missing {}
+    foreach iterm $pins {
+      set distance [nearest_diode $iterm]
+      if {$distance > $reach} {
+        lappend missing "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+      } else {
+        set worst [expr {max($worst, $distance)}]
+      }
+    }
+    verdict [expr {[llength $pins] && ![llength $missing]}] $item \
+      [format "%d pins, nearest diffusion at most %.1f um (limit %s um), %d without: %s" \
+        [llength $pins] $worst $reach [llength $missing] [lrange $missing 0 2]]
+  }
+}
+
+# ============================================================================
 # Constraints
 # ============================================================================
 

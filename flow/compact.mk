@@ -42,7 +42,10 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	    CHECK_DB=$(RESULTS)/3_1_global_place.odb || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_LOG=$(LOGS)/check_floorplan_7_3_eco.log \
-	  || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
+	  CHECK_DIODES=1 || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
+	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_DIODES=1 \
+	  || { status=1; echo "signoff: check-floorplan-faults on 7_3_eco failed"; }; \
+	$(MAKE) --no-print-directory antenna-gds || { status=1; echo "signoff: antenna-gds failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory test-controls || { status=1; echo "signoff: test-controls failed"; }; \

@@ -24,6 +24,11 @@ export PIN_DISTANCE   = 1.9
 export TARGET_UTILIZATION    = 60
 export UTILIZATION_TOLERANCE = 3
 
+# Diffusions at the SRAM inputs and diodes at their loads, and no cells in
+# the edge strips beside the corner SRAMs, from release 2.2
+export MACRO_DIODES        = 1
+export MACRO_EDGE_BLOCKAGE = 1
+
 # ============================================================================
 # Placement
 # ============================================================================

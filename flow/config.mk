@@ -51,6 +51,10 @@ export CORE_MARGIN     = 10
 export MACRO_HALO      = 40
 export COEFFICIENT_GAP = 10
 
+# With MACRO_EDGE_BLOCKAGE = 1, no cell is placed between a corner SRAM's
+# halo and the west or east core edge
+export MACRO_EDGE_BLOCKAGE = 0
+
 # SRAM places and the north pin span, in core x (um)
 export MACRO_X_WEST        = 60
 export MACRO_X_EAST        = 1145
@@ -87,6 +91,25 @@ export SETUP_MARGIN_GRT       = clk_core 0.150 clk_fabric 0.5
 export HOLD_SLACK_MARGIN      = 0.08
 export CAPTURE_HOLD_MARGIN    = 0
 export MAX_UTILIZATION_REPAIR = 80
+
+# ============================================================================
+# Antenna diodes at the SRAMs
+# ============================================================================
+
+# With MACRO_DIODES = 1, every signal input of an SRAM has a diffusion of its
+# own, its tie cell or a diode, fixed at the floorplan within
+# MACRO_DIODE_REACH um of its pin, and every cell input that an SRAM output
+# drives has a diode within MACRO_DIODE_LOAD_REACH um (block specification,
+# section 14)
+export MACRO_DIODES           = 0
+export MACRO_DIODE_MASTER     = sg13g2_antennanp
+export MACRO_DIODE_REACH      = 60
+export MACRO_DIODE_LOAD_REACH = 30
+
+# The kit's antenna ratio of metal to gate area without a diode, and the
+# ratio up to which a marker of the antenna deck on the GDS may stand
+export ANTENNA_LIMIT = 200
+export ANTENNA_FAIL  = 220
 
 # ============================================================================
 # ECO on the routed database

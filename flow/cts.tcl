@@ -6,6 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
 source $::env(PROJECT_ROOT)/flow/spares.tcl
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
 set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/3_2_detail_place.odb
 source $platform_fastroute
@@ -164,7 +165,9 @@ foreach entry $sram_pins {
 }
 
 set_placement_padding -global {*}[cell_padding]
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 detailed_placement
+unlock_loads $held
 estimate_parasitics -placement
 report_cts -out_file $reports/4_1_cts_tree.txt
 
@@ -202,7 +205,9 @@ if {$capture_hold} {
     -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 }
 
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 detailed_placement
+unlock_loads $held
 check_placement -verbose
 
 estimate_parasitics -placement

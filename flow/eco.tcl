@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
 set ::clock_tree_built 1
 
 # The typical corner is loaded too, since clock pin slew is limited there
@@ -166,6 +167,12 @@ if {$::env(ECO_KIND) eq "full"} {
 }
 report_corners $::env(ECO_TO)_repaired
 
+# The SRAM inputs' diodes follow their nets as repaired
+set diode_nets {}
+if {$::env(MACRO_DIODES)} {
+  set diode_nets [connect_input_diodes]
+}
+
 # ============================================================================
 # Legalization of new and resized cells
 # ============================================================================
@@ -183,9 +190,16 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global {*}[cell_padding]
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 detailed_placement
+unlock_loads $held
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# Loads of the SRAMs on new nets, or moved, get their diodes beside them,
+# with small moves of the cells nearby, which are then rerouted as changed
+if {$::env(MACRO_DIODES)} {
+  legalize_load_diodes $::env(ECO_TO)
 }
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
@@ -208,6 +222,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach net $diode_nets {
+  dict set changed [$net getName] $net
 }
 set removed 0
 dict for {name before_entry} $before {

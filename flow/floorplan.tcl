@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/scan.tcl
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
 load_design $results/1_synth.v
 
 # ============================================================================
@@ -51,6 +52,9 @@ scan_swap
 
 source $::env(PROJECT_ROOT)/flow/macros.tcl
 source $::env(PROJECT_ROOT)/flow/pins.tcl
+if {$::env(MACRO_DIODES)} {
+  place_input_diodes
+}
 
 report_stage 2_1_floorplan {}
 finish_stage 2_1_floorplan

@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/report.tcl
 source $::env(PROJECT_ROOT)/flow/report_corners.tcl
+source $::env(PROJECT_ROOT)/flow/macro_diodes.tcl
 set ::clock_tree_built 1
 set capture_hold [expr {$::env(CAPTURE_HOLD_MARGIN) > 0}]
 load_design $results/4_1_cts.odb
@@ -81,8 +82,18 @@ if {$capture_hold} {
   repair_capture_hold 5_1_grt $::env(CAPTURE_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION_REPAIR)
 }
+# The SRAM inputs' diodes follow their nets as repaired, the SRAM loads stay
+# beside their diodes, and loads on new nets get diodes
+if {$::env(MACRO_DIODES)} {
+  connect_input_diodes
+}
 set_placement_padding -global {*}[cell_padding]
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 detailed_placement
+unlock_loads $held
+if {$::env(MACRO_DIODES)} {
+  legalize_load_diodes 5_1_grt
+}
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing

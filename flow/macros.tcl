@@ -97,3 +97,24 @@ foreach inst $placed {
     [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Edge strips beside the corner SRAMs
+# The strip between a corner SRAM's halo and the west or east core edge is
+# narrower than a halo, and a cell placed there stands beyond the reach of
+# every spare island. With MACRO_EDGE_BLOCKAGE it takes no cells.
+if {$::env(MACRO_EDGE_BLOCKAGE)} {
+  foreach inst $placed {
+    set box [$inst getBBox]
+    set bottom [expr {max([$core yMin], [$box yMin] - $halo)}]
+    set top [expr {min([$core yMax], [$box yMax] + $halo)}]
+    if {$bottom > [$core yMin] && $top < [$core yMax]} continue
+    set west_edge [expr {[$box xMin] - $halo}]
+    set east_edge [expr {[$box xMax] + $halo}]
+    if {$west_edge > [$core xMin] && $west_edge - [$core xMin] <= $halo} {
+      odb::dbBlockage_create $block [$core xMin] $bottom $west_edge $top
+    }
+    if {$east_edge < [$core xMax] && [$core xMax] - $east_edge <= $halo} {
+      odb::dbBlockage_create $block $east_edge $bottom [$core xMax] $top
+    }
+  }
+}
