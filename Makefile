@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit antenna-gds clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit antenna-deck clean FORCE
 all: eco
 
 # ============================================================================
@@ -268,33 +268,25 @@ $(RESULTS)/7_3_eco.gds: $(RESULTS)/7_3_eco.odb $(GDS_LYT)
 	$(call stream_gds,7_3_eco)
 
 # ============================================================================
-# Antenna rules on the GDS
+# Antenna deck by layer
 # ============================================================================
 
-# The kit's antenna deck, copied at run time with a diffusion counted only
-# from the layer whose metal joins it to the gate, on the last round's GDS.
-# The copy must hold its three changes. A ratio above ANTENNA_FAIL fails, one
-# above the rule's ANTENNA_LIMIT up to that is listed as a miss.
-ANTENNA_GDS     ?= $(RESULTS)/7_3_eco.gds
-ANTENNA_OUT     := $(BUILD)/antenna
-ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_THREADS ?= 4
+# Sign-off runs this copy of the kit's antenna deck as an own deck of the
+# derivative. It counts a diffusion only on the layers at and above the one
+# whose metal joins it to the gate, so every gate is judged against the ratio
+# without a diode below that layer. The copy must hold its three changes.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK  := $(BUILD)/antenna/antenna_strict.drc
 
-antenna-gds: $(ANTENNA_GDS) flow/antenna_gds.py
-	@mkdir -p $(ANTENNA_OUT) $(LOGS)
-	rm -f $(ANTENNA_OUT)/antenna.lyrdb
+antenna-deck:
+	@mkdir -p $(dir $(ANTENNA_DECK))
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	@grep -qF "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc && grep -qF '{ "d" => diode, var =>' $(ANTENNA_OUT)/strict.drc \
-	  && grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_OUT)/strict.drc \
-	  && grep -qF "script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc \
-	  || { echo "antenna_gds: the deck's copy lacks one of its changes"; exit 1; }
-	set -o pipefail; /usr/bin/time -f 'antenna_gds %e s %M kB' klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(ANTENNA_GDS) \
-	  -rd topcell=$(DESIGN_NAME) -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) 2>&1 \
-	  | tee $(LOGS)/antenna_gds.log | grep -E '^antenna_gds|ERROR|Error' || true
-	@! grep -qE 'ERROR|Error' $(LOGS)/antenna_gds.log || { echo "antenna_gds: the deck stopped"; exit 1; }
-	set -o pipefail; python3 flow/antenna_gds.py $(ANTENNA_OUT)/antenna.lyrdb --limit $(ANTENNA_LIMIT) --fail $(ANTENNA_FAIL) \
-	  | tee $(LOGS)/antenna_gds_markers.log
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DECK).new
+	@grep -qF "put('has_diode', 0)" $(ANTENNA_DECK).new && grep -qF '{ "d" => diode, var =>' $(ANTENNA_DECK).new \
+	  && grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DECK).new \
+	  && grep -qF "script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_DECK).new \
+	  || { rm -f $(ANTENNA_DECK).new; echo "antenna-deck: the copy lacks one of its changes"; exit 1; }
+	mv $(ANTENNA_DECK).new $(ANTENNA_DECK)
 
 # Any script in a session with the flow's views and settings
 tcl:

@@ -1095,3 +1095,26 @@ synchroniser, capture, fast
 worst removal, ``ahb_hresetn``, fast            +0.087 ns             +0.092 ns
 power on the workload, typical                  22.4 mW               22.5 mW
 ==============================================  ====================  ====================
+
+17 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with an antenna diffusion beside each SRAM input
+and a diode beside each cell input that an SRAM drives (block specification,
+section 14). The function, the ID (0x5743_0002), the ports, the outline, the
+pins, the power grid, the clocks, the modes, the constraints and the spare
+islands are those of release 2.1, so sections 15 and 16 hold for it, except
+for the figures that section 17.2 gives. ``make compact-handoff`` builds its
+views.
+
+17.1 Diodes and moved ties
+--------------------------
+
+The block holds 533 diodes named ``macro_diode_<m>_<p>`` across from the
+driven SRAM inputs, and the load diodes ``macro_load_diode_<stage>_<n>``
+beside the read-data registers. The 1,411 tie cells of the tied SRAM inputs
+keep their names and stand across from their pins. Each diode's only pin is
+on a signal net, so the hand-off netlists contain the diodes as instances
+with one connected input. A netlist clean-up that removes cells without an
+output deletes them, and LVS against the block's GDS then fails, so the chip
+must keep them in every netlist of the block that it uses.

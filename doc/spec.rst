@@ -1450,12 +1450,15 @@ fail the first item. On the last round's database they also take the diodes
 of one SRAM input off its net and replace those of one SRAM load by the
 diode farthest from it, which must fail the other two.
 
-``make compact-antenna-gds`` runs a copy of the kit's antenna deck on the last
-round's GDS. The copy is made at run time, with three changes: a diffusion
-counts only on the layers at and above the one whose metal joins it, every
-gate is then judged against the ratio without a diode, and the deck's own
-folder is named. The target checks that the copy holds the changes. Each marked gate
-is listed once, at its lowest marked layer and with its highest cumulative
-ratio. A ratio above 220 fails, and one from 200 to 220 may stand and is
-listed as a miss. The deck runs at 4 threads and took 11 minutes on release
-2.1 (run A1), where it failed on the two gates above 220.
+Sign-off runs a copy of the kit's antenna deck as an own deck of the
+derivative's configuration, so its markers are items of the drc check
+(``own/antenna_strict/<rule>``), and no marker may stand. ``make
+compact-antenna-deck`` writes the copy from the kit's deck at run time, and
+``make signoff`` writes it before sign-off. The copy counts a diffusion only
+on the layers at and above the one whose metal joins it to the gate, judges
+every gate against the ratio without a diode on the layers below, and names
+the deck's own folder. The target fails if the copy lacks one of these
+changes. On release 2.1's GDS, sign-off's drc failed on the copy's rules
+``Ant.b_Metal2`` (2 markers) and ``Ant.b_Metal3`` to ``Ant.b_TopMetal2`` (8
+markers each), the gates of section 14.1 (run A1). The deck runs on one
+thread there and took 13 minutes.

@@ -29,9 +29,9 @@ $(RESULTS)/1_synth.v: $(COMPACT_NETLIST)
 # ============================================================================
 
 # The layout through its ECO rounds, every own check of release 1.x, the
-# floorplan check again on the last round for the spare islands, the
-# sign-off command and the hand-off views. Each part runs, and the target
-# fails if any of them failed.
+# floorplan check again on the last round for the spare islands and the
+# diodes, the sign-off command with the antenna deck by layer and the
+# hand-off views. Each part runs, and the target fails if any of them failed.
 .PHONY: derivative-signoff
 
 derivative-signoff: $(RESULTS)/7_3_eco.gds
@@ -45,7 +45,7 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	  CHECK_DIODES=1 || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
 	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_DIODES=1 \
 	  || { status=1; echo "signoff: check-floorplan-faults on 7_3_eco failed"; }; \
-	$(MAKE) --no-print-directory antenna-gds || { status=1; echo "signoff: antenna-gds failed"; }; \
+	$(MAKE) --no-print-directory antenna-deck || { status=1; echo "signoff: antenna-deck failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory test-controls || { status=1; echo "signoff: test-controls failed"; }; \

@@ -106,11 +106,6 @@ export MACRO_DIODE_MASTER     = sg13g2_antennanp
 export MACRO_DIODE_REACH      = 60
 export MACRO_DIODE_LOAD_REACH = 30
 
-# The kit's antenna ratio of metal to gate area without a diode, and the
-# ratio up to which a marker of the antenna deck on the GDS may stand
-export ANTENNA_LIMIT = 200
-export ANTENNA_FAIL  = 220
-
 # ============================================================================
 # ECO on the routed database
 # ============================================================================

@@ -109,8 +109,11 @@ reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
 
 # Layout decks
 
+# The kit's antenna deck with a diffusion counted only from the layer that
+# joins it, as make antenna-deck writes it (block specification, section 14.4)
 [decks]
 extra_rules = false
+own = ["build/compact/antenna/antenna_strict.drc"]
 
 # Planted faults
 
