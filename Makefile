@@ -173,7 +173,8 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_2_detail_place.odb $(STAMPS)/cts.md5
 global_route_INPUTS   = $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/report_corners.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
 global_route_SETTINGS = $(SETUP_MARGIN_GRT) $(HOLD_SLACK_MARGIN) $(CAPTURE_HOLD_MARGIN) $(MAX_UTILIZATION_REPAIR) $(PLACE_PADDING) \
                         $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(MACRO_DIODE_SETTINGS)
-detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(STAGE_TCL) $(SDC_FILES)
+detail_route_INPUTS = $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/macro_diodes.tcl $(STAGE_TCL) $(SDC_FILES)
+detail_route_SETTINGS = $(MACRO_DIODES)
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb

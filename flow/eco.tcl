@@ -248,7 +248,9 @@ global_route -end_incremental -congestion_report_file $reports/$::env(ECO_TO)_co
 # Detailed routing
 # ============================================================================
 
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 route_with_antennas $::env(ECO_TO) 3
+unlock_loads $held
 
 # ============================================================================
 # Fill and views

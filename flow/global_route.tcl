@@ -105,7 +105,11 @@ report_corners 5_1_grt
 # Antennas
 # ============================================================================
 
+# Antenna repair legalizes every cell, so the SRAM loads are held beside
+# their diodes
+set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 repair_antennas sg13g2_antennanp -iterations 5
+unlock_loads $held
 check_placement -verbose
 check_antennas -report_file $reports/5_1_grt_antennas.txt
 
