@@ -392,22 +392,43 @@ proc legalize_load_diodes {stage} {
   }
 }
 
-# Loads and their diodes, locked for a legalization that would otherwise
-# move a load away from its diode in the crowded rows beside the SRAMs
+# SRAM loads locked for a legalization that would otherwise move them away
+# from their diodes in the crowded rows beside the SRAMs. A load that repair
+# widened into a neighbour, or its padding, is left free to move, and the
+# diodes are never locked, so that legalization can always resolve overlaps.
 proc lock_loads {} {
-  set locked {}
+  set block [ord::get_db_block]
+  lassign $::env(PLACE_PADDING) pad_left pad_right
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set loads [dict create]
   foreach load [diode_loads] {
-    set cells [list [$load getInst]]
-    foreach other [[$load getNet] getITerms] {
-      if {[string match macro_load_diode_* [[$other getInst] getName]]} {
-        lappend cells [$other getInst]
+    set inst [$load getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set loads [$inst getName] $inst
+    }
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set locked {}
+  dict for {name inst} $loads {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $pad_left * $site}]
+    set right [expr {[$box xMax] + $pad_right * $site}]
+    set clear 1
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x_min x_max other_name
+      if {$other_name ne $name && $x_min < $right && $x_max > $left} {
+        set clear 0
+        break
       }
     }
-    foreach inst $cells {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+    if {$clear} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   return $locked
