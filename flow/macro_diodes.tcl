@@ -392,19 +392,21 @@ proc legalize_load_diodes {stage} {
   }
 }
 
-# SRAM loads locked for a legalization that would otherwise move them away
-# from their diodes in the crowded rows beside the SRAMs. A load that repair
-# widened into a neighbour, or its padding, is left free to move, and the
-# diodes are never locked, so that legalization can always resolve overlaps.
+# SRAM loads and their diodes locked for a legalization that would otherwise
+# move them apart in the crowded rows beside the SRAMs. A cell that repair
+# widened into a neighbour, or into its padding, is left free to move, so
+# that legalization can always resolve the overlap.
 proc lock_loads {} {
   set block [ord::get_db_block]
   lassign $::env(PLACE_PADDING) pad_left pad_right
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set loads [dict create]
+  set cells [dict create]
   foreach load [diode_loads] {
-    set inst [$load getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set loads [$inst getName] $inst
+    foreach iterm [concat [list $load] [[$load getNet] getITerms]] {
+      set inst [$iterm getInst]
+      if {$iterm eq $load || [string match macro_load_diode_* [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
     }
   }
   set rows [dict create]
@@ -414,7 +416,8 @@ proc lock_loads {} {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
   set locked {}
-  dict for {name inst} $loads {
+  dict for {name inst} $cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     set box [$inst getBBox]
     set left [expr {[$box xMin] - $pad_left * $site}]
     set right [expr {[$box xMax] + $pad_right * $site}]
