@@ -104,7 +104,7 @@ export MAX_UTILIZATION_REPAIR = 80
 export MACRO_DIODES           = 0
 export MACRO_DIODE_MASTER     = sg13g2_antennanp
 export MACRO_DIODE_REACH      = 60
-export MACRO_DIODE_LOAD_REACH = 30
+export MACRO_DIODE_LOAD_REACH = 60
 
 # ============================================================================
 # ECO on the routed database

@@ -106,10 +106,15 @@ report_corners 5_1_grt
 # ============================================================================
 
 # Antenna repair legalizes every cell, so the SRAM loads are held beside
-# their diodes
+# their diodes. It places its own diodes beside a locked cell without that
+# cell's padding, which abutting cells do not need, so the placement is
+# checked without padding, as after an ECO round.
 set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
 repair_antennas sg13g2_antennanp -iterations 5
 unlock_loads $held
+if {$::env(MACRO_DIODES)} {
+  set_placement_padding -global -left 0 -right 0
+}
 check_placement -verbose
 check_antennas -report_file $reports/5_1_grt_antennas.txt
 
