@@ -45,7 +45,7 @@ STAGE_TCL   := flow/load.tcl flow/report.tcl flow/capture_hold.tcl
 # Stamps and extraction marks are kept, so that a later call finds them
 .SECONDARY:
 
-.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults early image congestion-map spare-sites run-table rc-fit antenna-deck clean FORCE
+.PHONY: all tcl platform synth floorplan pdn power-sources place cts grt route final eco ci ci-function ci-eco1 ci-flow ci-flows stage-margins rc-correlation test-controls check-floorplan check-floorplan-faults check-diode-faults early image congestion-map spare-sites run-table rc-fit antenna-deck clean FORCE
 all: eco
 
 # ============================================================================
@@ -311,14 +311,23 @@ check-floorplan: $(CHECK_DB)
 # The check must fail on a database with planted faults, each on its own item
 check-floorplan-faults: $(CHECK_DB)
 	@mkdir -p $(dir $(FAULTY_DB)) $(LOGS)
-	CHECK_DB=$(CHECK_DB) CHECK_DIODES=$(CHECK_DIODES) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
-	! CHECK_DB=$(FAULTY_DB) CHECK_DIODES=$(CHECK_DIODES) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
+	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_floorplan_faults.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
+	! CHECK_DB=$(FAULTY_DB) $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_faulty.log 2>&1
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_faulty.log
 	@for item in macro_orientation macro_pins pin_sides scan_chain scan_end supply_nets \
 	  $(if $(strip $(SPARE_ISLANDS)),scan_spares spare_outputs spare_inputs spare_points) \
-	  $(if $(filter 1,$(MACRO_DIODES)),macro_diode_cells) \
-	  $(if $(filter 1,$(CHECK_DIODES)),macro_diode_inputs macro_diode_loads); do \
+	  $(if $(filter 1,$(MACRO_DIODES)),macro_diode_cells); do \
 	  grep -q "^FAIL  $$item " $(LOGS)/check_floorplan_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+
+# The diode items on a routed database must fail on its own planted faults
+check-diode-faults: $(CHECK_DB)
+	@mkdir -p $(dir $(FAULTY_DB)) $(LOGS)
+	CHECK_DB=$(CHECK_DB) FAULTY_DB=$(FAULTY_DB) $(OPENROAD) tests/cases/check_diode_faults.tcl > $(LOGS)/check_diode_faults.log 2>&1
+	! CHECK_DB=$(FAULTY_DB) CHECK_DIODES=1 $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_diode_faulty.log 2>&1
+	@grep -E '^FAIL  macro_diode' $(LOGS)/check_diode_faulty.log
+	@for item in macro_diode_cells macro_diode_inputs macro_diode_loads; do \
+	  grep -q "^FAIL  $$item " $(LOGS)/check_diode_faulty.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 
 early: $(CHECK_DB)

@@ -487,7 +487,7 @@ foreach inst $flops {
   if {$net eq "NULL"} {
     incr free_enables
   } elseif {$net ne $enable} {
-    # Repair may buffer the enable
+    # Repair may buffer the enable, or delay it for hold
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -504,7 +504,7 @@ foreach inst $flops {
       set driver ""
       if {$input eq "NULL"} break
       foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
           set driver [$iterm getInst]
         }
       }

@@ -43,8 +43,8 @@ derivative-signoff: $(RESULTS)/7_3_eco.gds
 	done; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_LOG=$(LOGS)/check_floorplan_7_3_eco.log \
 	  CHECK_DIODES=1 || { status=1; echo "signoff: check-floorplan on 7_3_eco failed"; }; \
-	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=$(RESULTS)/7_3_eco.odb CHECK_DIODES=1 \
-	  || { status=1; echo "signoff: check-floorplan-faults on 7_3_eco failed"; }; \
+	$(MAKE) --no-print-directory check-diode-faults CHECK_DB=$(RESULTS)/7_3_eco.odb \
+	  || { status=1; echo "signoff: check-diode-faults on 7_3_eco failed"; }; \
 	$(MAKE) --no-print-directory antenna-deck || { status=1; echo "signoff: antenna-deck failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(COMPACT_RECORD)),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(LOGS)/signoff.log || status=1; \
