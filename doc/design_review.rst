@@ -410,3 +410,109 @@ it.
        13.1, 13.5).
      - floorplan check on the placement of release 2.1, reach 197.7 um
        against 210 um and utilization 60.2% (run R5)
+
+7 Release 2.2 Findings
+======================
+
+Section 14 of the plan (release 2.2, diffusions at the SRAM inputs and diodes
+at their loads) was reviewed by one reviewer with the requirements and the
+plan only. The table lists each finding with its fix or the reason for none,
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - A diffusion protects a gate only from the layer whose metal joins it.
+       The plan places each diode within 60 um of its pin but does not fix
+       the layer of the wire between them, so a branch taken up to Metal4
+       across the halo would leave the gate unprotected on Metal3 while both
+       floorplan items pass.
+     - high
+     - No pre-routed branch. The layer is judged where it matters, on the
+       GDS: sign-off runs the antenna deck by layer as an own deck of the
+       derivative and allows no marker, which catches a high branch as it
+       caught release 2.1's faults (specification 14.4).
+     - sign-off's drc with the own deck, 0 markers on release 2.2 (run R7), 42 on release 2.1 (run A1)
+   * - G2
+     - Where repair puts a buffer before an SRAM input, the diode moves to
+       the short net from the buffer to the pin, and the long route from the
+       driver ends at the buffer's input, a gate that neither floorplan item
+       looks at.
+     - high
+     - The buffer's input is a standard cell's gate, which the router's
+       antenna check and its repair see in full, and the deck by layer
+       judges it on the GDS like every other gate.
+     - sign-off's antenna and drc checks, 0 violations and 0 markers on release 2.2 (run R7)
+   * - G3
+     - A fail limit of 220 on the deck's own reader would let gates from 200
+       to 220 stand, which is a waiver of the kit's rule.
+     - high
+     - The own reader and its limit were dropped before any run of release
+       2.2. Sign-off runs the deck and allows no marker, and a marker would
+       stand in signoff/pending with its figure. The wording of the deck's
+       changes now says that a gate is judged without a diode only on the
+       layers below the one that joins its diffusion.
+     - sign-off's drc, the deck's 31 rules, 0 markers (run R7)
+   * - G4
+     - A metal-only ECO on release 2.2 can neither move nor create diodes,
+       so a spare flip-flop made into a new SRAM load would have no diode
+       within 30 um.
+     - medium
+     - Such an ECO is a later release. Its frozen table must except the load
+       item for the spares it uses, and the deck by layer judges their nets.
+       Listed as open.
+     - not run (later release)
+   * - G5
+     - Reconnecting input diodes at global routing adds wire to the SRAM
+       input nets after the margin check of the clock tree.
+     - medium
+     - Global routing times the block after the reconnection and reroute,
+       and sign-off and the RC correlation read the routed layout.
+     - global routing +0.158 ns against its 0.150 ns margin, sign-off +0.040 ns, RC correlation 2.52% and -7.76% (run R7)
+   * - G6
+     - The 11 SRAM clock diodes join after the tree is built, so their load
+       is not balanced, and they float on the placed database.
+     - medium
+     - The tree builder stops on a diode on a clock net (record 2.29). Their
+       load is timed at global routing, in the ECO rounds and by sign-off.
+       The placed database passes CI's floorplan check and sign-off's early
+       run with them floating.
+     - sign-off's clocks and slack, every item passing (run R7); CI's floorplan check and early sign-off on the placed database
+   * - G7
+     - CI does not judge the diodes, so a lost floorplan step would show only
+       in ``make signoff``.
+     - medium
+     - New item ``macro_diode_cells``: every SRAM input has its own fixed cell
+       within 60 um, judged on the placed database in CI, with a planted
+       fault that removes one diode.
+     - CI: the item passing with 1,944 inputs and failing on its planted fault
+   * - G8
+     - The own GDS target copies a check of sign-off and tests itself, which
+       the requirements leave to sign-off.
+     - medium
+     - The target now only writes the deck's copy, and sign-off runs it.
+     - sign-off's drc (run R7)
+   * - G9
+     - Each planted fault tests one way its item can fail.
+     - low
+     - The three faults remove a diode, take one off its net and move one
+       out of reach. A tie moved away and a clock diode left floating are not
+       planted. Listed as open.
+     - ``make check-diode-faults`` on the last round of run R7
+   * - G10
+     - The fixed cells fill about 23% of the four rows nearest the pins, the
+       load diodes may fail to find room, and the area sum leaves them out.
+     - low
+     - The loads and their diodes are locked through every later
+       legalization, unless repair widened one into a neighbour, and each
+       stage looks again three times. The load reach is 60 um, as for the
+       inputs, since at 30 um some loads had no four free sites nearer
+       (record 2.29). The load diodes are counted in the measured area.
+     - 7 of 288 loads still at 62 to 92 um on release 2.2, a listed miss (run R7)

@@ -1118,3 +1118,28 @@ on a signal net, so the hand-off netlists contain the diodes as instances
 with one connected input. A netlist clean-up that removes cells without an
 output deletes them, and LVS against the block's GDS then fails, so the chip
 must keep them in every netlist of the block that it uses.
+
+17.2 Figures beside release 2.1
+-------------------------------
+
+The diodes add 4,468 um2 of cells, 533 at the SRAM inputs and 288 at their
+loads, and the moved tie cells add none. The table gives the figures that
+chip integration uses, as sign-off measured them. Release 2.2 is not signed
+off: its klystron square clock's root buffer drives 16 buffers against a
+fanout limit of 8 (run R7).
+
+==============================================  ====================  ====================
+figure                                          release 2.1, run R5   release 2.2, run R7
+==============================================  ====================  ====================
+utilization after placement, routed             60.2%, 64.2%          60.2%, 64.3%
+``clk_core`` insertion, slow / typical / fast   2.172 / 1.394 /       2.235 / 1.433 /
+                                                0.963 ns              0.992 ns
+``clk_core`` port skew, slow                    0.291 ns              0.263 ns
+``clk_fabric`` port skew, slow                  0.052 ns              0.034 ns
+clock pin slew, typical                         103 ps                95 ps
+setup WNS, functional, slow                     +0.053 ns             +0.040 ns
+hold WNS, functional, fast                      +0.067 ns             +0.062 ns
+removal of ``rst_core_n`` at the core reset     +0.256 ns             +0.264 ns
+synchroniser, capture, fast
+power on the workload, typical                  22.5 mW               22.5 mW
+==============================================  ====================  ====================

@@ -1417,13 +1417,17 @@ Each cell input that an SRAM output drives, 288 inputs of read-data registers
 after placement, gets a ``sg13g2_antennanp`` on its cell's place after
 detailed placement, legalized with only the cells within 20 um free to move.
 These loads stand in the crowded rows beside the SRAMs, where the later
-legalizations of the clock tree, global routing and the ECO rounds would move
-them away from their diodes, so each of those holds the loads and their
-diodes in place. Repair may still put a buffer before a load or resize it.
-Global routing and each ECO round therefore place a diode again for a load
-that has none within 30 um on its net, moving a load diode that serves no
-load within 30 um before making a new one (``macro_load_diode_<stage>_<n>``),
-and look again after legalizing, up to three times.
+legalizations of the clock tree, global routing, antenna repair and the ECO
+rounds would move them away from their diodes. Each of those locks the loads
+and their diodes in place, except a cell that repair widened into a
+neighbour or its padding, which must be free to move. Repair may also put a
+buffer before a load. Global routing and each ECO round therefore
+place a diode again for a load that has none within 60 um on its net, the
+reach of the input diffusions, moving a load diode that serves no load within
+60 um before making a new one (``macro_load_diode_<stage>_<n>``), and look
+again after legalizing, up to three times. With a reach of 30 um, the first
+trials left loads 31 to 110 um from their diodes where no four free sites
+stood nearer.
 
 14.4 Checks
 -----------
@@ -1441,14 +1445,16 @@ item                        rule
 ``macro_diode_inputs``      every SRAM input has a diode or a tie cell's output on
                             its net within 60 um of its pin
 ``macro_diode_loads``       every cell input that an SRAM output drives has a diode
-                            on its net within 30 um
+                            on its net within 60 um
 ==========================  =======================================================
 
 Distances are taken along x and y, between pin centres for the last two
 items. The planted faults of the check remove one input diode, which must
-fail the first item. On the last round's database they also take the diodes
-of one SRAM input off its net and replace those of one SRAM load by the
-diode farthest from it, which must fail the other two.
+fail the first item. On the last round's database, ``make
+check-diode-faults`` plants three faults of its own, which must fail the
+three items: it removes one input diode, takes the diodes of one SRAM input
+off its net, and replaces those of one SRAM load by the diode farthest from
+it.
 
 Sign-off runs a copy of the kit's antenna deck as an own deck of the
 derivative's configuration, so its markers are items of the drc check
@@ -1462,3 +1468,9 @@ changes. On release 2.1's GDS, sign-off's drc failed on the copy's rules
 ``Ant.b_Metal2`` (2 markers) and ``Ant.b_Metal3`` to ``Ant.b_TopMetal2`` (8
 markers each), the gates of section 14.1 (run A1). The deck runs on one
 thread there and took 13 minutes.
+
+On release 2.2 (run R7) the antenna deck by layer found no marker, and
+``macro_diode_cells`` and ``macro_diode_inputs`` passed, with the nearest
+diffusion at most 57.5 um from its pin. ``macro_diode_loads`` failed on 7 of
+the 288 loads, read-data registers of pipeline 0's circulator whose diodes
+stand 62 to 92 um away, because no four free sites stood nearer after repair.

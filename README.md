@@ -10,46 +10,50 @@ eight cavities of one linac station. The controller under test sends one complex
 drive sample every 16 cycles of the 115 MHz core clock, and the block returns each
 cavity's forward, reflected and probe signals on a 200-bit east bus, 44 cycles
 after the drive. A host configures it over AHB-Lite at 50 MHz. The block is one
-flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs. Release 2.1
+flat level on IHP SG13G2 with two cavity pipelines and seven SRAMs. Release 2.2
 carries 33 islands of spare cells, so that a later fix can change the metal
-layers alone.
+layers alone, and a diffusion of its own beside every SRAM input and every
+cell input that an SRAM drives, so that the antenna rule holds on the GDS.
 
-![Release 2.1, run R5](runs/woodruff_cem_compact_spares.png)
+![Release 2.2, run R7](runs/woodruff_cem_compact_diodes.png)
 
-Layout of release 2.1 after its last ECO round, from run R5, with the spare
+Layout of release 2.2 after its last ECO round, from run R7, with the spare
 islands marked.
 
 ## 1 Targets and Results
 
 The table gives the targets against sign-off's figures of run R3, the release
-run of release 1.2, and of run R5, the release run of release 2.1 at commit
-936ac90, which rebuilt release 1.2 beside it with the same figures. A figure of
-another run names it. The stage margins and RC correlation of release 1.2 are
-those of release 1.0's stages, rebuilt unchanged in R3 and R6. Release 2.0's figures
-are in record 2.23 of the run records.
+run of release 1.2, and of run R7, the run of release 2.2 at commit 8fb72c4
+with its checks at 6b809a2. A figure of another run names it. The stage
+margins and RC correlation of release 1.2 are those of release 1.0's stages,
+rebuilt unchanged in R3 and R6. Release 2.1's figures are in record 2.25 of
+the run records, and release 2.0's in record 2.23. Release 2.2 is not signed
+off (section 4).
 
-| target | limit | release 1.2, run R3 | release 2.1, run R5 |
+| target | limit | release 1.2, run R3 | release 2.2, run R7 |
 |---|---|---|---|
-| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.053 ns |
-| hold WNS, fast | 0 ns | +0.065 ns | +0.067 ns |
-| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +5.928 ns |
-| setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | +1.145 and +7.362 ns |
-| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.601 and +6.407 ns |
-| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.291 ns, insertion delay 2.17 ns |
-| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.119% (1.43 mV), VSS 0.116% |
-| RC correlation, data-path delay of the 500 worst paths, mean and worst | 3% and 10% | 2.04% and 7.64% (run R6) | 2.00% and -8.73% (run R6) |
-| settle time of `scan_en` and `test_mode` in shift mode, slow | 40 ns period less the 10 ns budget and setup | 3.948 and 3.214 ns (run R6) | 5.100 and 2.015 ns (run R6) |
-| utilization after global placement | 52% (1.x), 60% (2.x), ±3 points | 51.9%, 55.7% routed | 60.2%, 64.2% routed |
+| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.040 ns |
+| hold WNS, fast | 0 ns | +0.065 ns | +0.062 ns |
+| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +5.991 ns (flow, last round) |
+| setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | +1.119 and +7.357 ns |
+| setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.645 and +6.431 ns |
+| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.263 ns, insertion delay 2.23 ns |
+| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.102% (1.22 mV), VSS 0.099% |
+| RC correlation, data-path delay of the 500 worst paths, mean and worst | 3% and 10% | 2.04% and 7.64% (run R6) | 2.52% and -7.76% |
+| settle time of `scan_en` and `test_mode` in shift mode, slow | 40 ns period less the 10 ns budget and setup | 3.948 and 3.214 ns (run R6) | 13.783 and 2.682 ns |
+| utilization after global placement | 52% (1.x), 60% (2.x), ±3 points | 51.9%, 55.7% routed | 60.2%, 64.3% routed |
 | die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.x) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
-| clock pin slew, typical | 150 ps | 135 ps | 103 ps |
-| DRC (main, front-end, back-end, well) | no marker | 0 markers | 0 markers |
+| clock pin slew, typical | 150 ps | 135 ps | 95 ps |
+| clock buffer fanout | 8 | within | 16 at the root of the klystron square clock, every other pin within |
+| DRC (main, front-end, back-end, well) | no marker | 0 markers | 0 markers, the antenna deck by layer included |
 | LVS | clean | 12 of 12 clean | 12 of 12 clean |
 | routing and antennas | no violation | 0 and 0 | 0 and 0 |
 | power on the workload, typical | none set | 23.7 mW | 22.5 mW |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
-| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.256 ns |
-| spare islands, items of the floorplan check on the last ECO round | as specified | none | 33 islands, every item passing, reach 203.3 um (197.7 um placed) |
-| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` (runs R3 and R6) | PASS, also with `--release` (runs R5 and R6) |
+| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.264 ns |
+| spare islands, items of the floorplan check on the last ECO round | as specified | none | 33 islands, every item passing, reach 203.3 um (200.6 um placed) |
+| diffusions at the SRAM inputs and loads, floorplan check on the last ECO round | 60 um | none | 1,944 inputs within 57.5 um, 281 of 288 loads within 56.3 um, 7 loads at 62 to 92 um |
+| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` (runs R3 and R6) | FAIL on the fanout above, every other check passing (run R7) |
 
 ## 2 Releases
 
@@ -69,6 +73,7 @@ hand-off views give both pins arcs in the shift-mode models.
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
 | 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off |
 | 2.1 | 0x5743_0002 | 936ac90 | R5 | 2.0 with 33 spare-cell islands for a later metal-only fix, signed off |
+| 2.2 | 0x5743_0002 | 8fb72c4 | R7 | 2.1 with a diffusion beside every SRAM input and load, not signed off |
 
 ## 3 Building and Testing
 
@@ -81,12 +86,13 @@ The table lists the main targets.
 
 | target | result |
 |---|---|
-| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, and release 1.x and release 2.1 side by side through global placement with the floorplan check and its planted faults and `signoff run --early` (15 minutes on a clean clone at 4 threads each) |
-| `make signoff` | release 1.0 to GDS, ECO 1 on it, every own check, sign-off compared with `runs/signoff.csv`, hand-off views, and release 2.1 beside them |
+| `make ci` | sign-off's function checks on the RTL and ECO 1's copy, the gate check, and release 1.x and release 2.2 side by side through global placement with the floorplan check and its planted faults and `signoff run --early` (15 minutes on a clean clone at 4 threads each) |
+| `make signoff` | release 1.0 to GDS, ECO 1 on it, every own check, sign-off compared with `runs/signoff.csv`, hand-off views, and release 2.2 beside them |
 | `make release-signoff` | the same for release 1.2 alone |
-| `RECORD=1`, `ECO1_RECORD=1`, `COMPACT_RECORD=1` | write every row, ECO 1's or release 2.1's to `runs/signoff.csv` |
-| `make compact-TARGET` | a target of release 2.1, such as `compact-ci-flow`. `SPARE_ISLANDS=` (empty) builds release 2.0 |
-| `make handoff`, `make compact-handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks, for release 1.2 and release 2.1 |
+| `RECORD=1`, `ECO1_RECORD=1`, `COMPACT_RECORD=1` | write every row, ECO 1's or release 2.2's to `runs/signoff.csv` |
+| `make compact-TARGET` | a target of release 2.2, such as `compact-ci-flow`. `MACRO_DIODES=0 MACRO_EDGE_BLOCKAGE=0` builds release 2.1, and with `SPARE_ISLANDS=` (empty) too, release 2.0 |
+| `make handoff`, `make compact-handoff` | GDS, LEF, Liberty and SDC per mode and corner, netlists, SPEF, and their checks, for release 1.2 and release 2.2 |
+| `make compact-antenna-deck` | the copy of the kit's antenna deck that counts a diffusion from the layer that joins it, which sign-off runs on release 2.2 |
 | `make drc-extra` | the kit's extra DRC rule set on ECO 1's GDS, outside sign-off |
 | `make platform`, `synth`, `place`, `cts`, `route`, `final`, `eco` | the flow's stages |
 | `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan` | own checks |
@@ -106,7 +112,18 @@ entry. The documents are:
 ## 4 Open Items and Known Limits
 
 Releases 1.2, 2.0 and 2.1 are signed off (runs R4, R5 and R6, records 2.23,
-2.25 and 2.27 of the run records), and `signoff/pending` is empty.
+2.25 and 2.27 of the run records). Release 2.2 is not signed off. In run R7
+(record 2.30) sign-off failed on one item, and one own check failed, both
+listed in `signoff/pending`:
+
+- The root buffer of the klystron square clock's tree drives 16 buffers
+  against a fanout limit of 8. The tree builder made this root on release
+  2.2's placement and not on release 2.1's. Splitting its loads between two
+  buffers in the first ECO round would mend it, and was not built or run.
+- Seven of the 288 SRAM loads, read-data registers of pipeline 0's
+  circulator, have their nearest diode 62 to 92 um away against 60 um, since
+  no four free sites stood nearer after repair. The antenna deck by layer
+  found no marker on their nets or on any other.
 
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
@@ -163,5 +180,19 @@ Releases 1.2, 2.0 and 2.1 are signed off (runs R4, R5 and R6, records 2.23,
   leaves out the capture clock's arrival and the clock uncertainty, both
   within about 0.5 ns, beside slack above 22 ns in run R6. Its hold is
   checked against each clock as usual.
-- A comment in `flow/global_route.tcl` changed after run R6 (the RC figure it
-  quotes), so a later build reruns that stage and the stages after it.
+- Release 1.x was not rebuilt for release 2.2. Its flow scripts gained the
+  diode and edge-strip steps, which its settings leave off
+  (`MACRO_DIODES = 0`, `MACRO_EDGE_BLOCKAGE = 0`), so a build from this commit
+  reruns its stages from the floorplan, and whether they repeat run R6's
+  databases byte for byte was not checked.
+- The diodes of release 2.2 stand within 60 um of the SRAM pins, but the layer
+  of the branch that joins a diode to its pin is left to the router. Sign-off's
+  antenna deck by layer judges the result on the GDS. A tied SRAM input's
+  diffusion is its own tie cell, moved across from its pin.
+- A later metal-only ECO on release 2.2 can neither move nor add diodes. A
+  spare made into a new SRAM load has its island's two diodes, which may stand
+  beyond the 60 um of the load item, so such an ECO must except that item for
+  the spares it uses, with the deck by layer judging their nets.
+- The planted faults of the diode items remove an input diode, take one off
+  its net and move a load's diode out of reach. A tie moved away from its
+  input and an SRAM clock diode left unconnected are not planted.
