@@ -95,7 +95,7 @@ The table lists the main targets.
 | `make compact-antenna-deck` | the copy of the kit's antenna deck that counts a diffusion from the layer that joins it, which sign-off runs on release 2.2 |
 | `make drc-extra` | the kit's extra DRC rule set on ECO 1's GDS, outside sign-off |
 | `make platform`, `synth`, `place`, `cts`, `route`, `final`, `eco` | the flow's stages |
-| `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan` | own checks |
+| `make scan-sim`, `xcheck`, `gate-check`, `stage-margins`, `rc-correlation`, `check-floorplan`, `check-diode-faults` | own checks |
 | `make test-controls` | settle time of `scan_en` and `test_mode` on sign-off's extraction, after each sign-off of `make signoff` |
 | `make eco1-src`, `eco1-synth`, `eco1-layout`, `eco1-signoff`, `eco1-match-check` | ECO 1's patched copy, synthesis, layout, sign-off, matcher check |
 | `make power-sources`, `rc-fit`, `run-table`, `image`, `eco1-image`, `congestion-map`, `spare-sites` | IR feed points, RC refit, slack by stage, layout pictures, congestion of a global route, placed logic and congestion around each spare island |
