@@ -125,6 +125,8 @@ listed in `signoff/pending`:
   no four free sites stood nearer after repair. The antenna deck by layer
   found no marker on their nets or on any other.
 
+The other open items and known limits:
+
 - The IHP density rules were not run, and sign-off leaves out the extra rule
   set at this size. `make drc-extra` on release 1.1's layout (record 2.18) gave
   16 off-grid pin markers in the main set, all inside the kit's SRAM cells,
