@@ -1131,10 +1131,10 @@ block's 3,669 registers in release 2.0 (83 use ``sg13g2_sdfrbpq_2``). A spare
 can therefore stand in for a register of either clock domain with the same
 scan and reset pins.
 
-The hold delay cell and the antenna diode are on the don't-use list of
-synthesis and repair, so the block contains neither. A metal-only change cannot
-add either, and each island carries one ``sg13g2_dlygate4sd3_1`` and two
-``sg13g2_antennanp`` for that reason. Release 2.0's repair rounds added 29 hold
+Synthesis does not use the hold delay cell or the antenna diode. Hold and
+antenna repair place them, but a metal-only change cannot add either, and each
+island carries one ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp`` for
+that reason. Release 2.0's repair rounds added 29 hold
 buffers, and ECO 1 needed 6 diodes for 288 rerouted nets. At the fast corner
 ``sg13g2_buf_4`` gives about 0.06 ns of delay and ``sg13g2_dlygate4sd3_1``
 about 0.26 ns. One delay cell therefore covers a hold miss that would take four

@@ -71,8 +71,8 @@ hand-off views give both pins arcs in the shift-mode models.
 | 1.0 | 0x5743_0001 | 70f9494 | C2 | first release, signed off |
 | 1.1 | 0x5743_0002 | 7f92e11 | R2 | ECO 1 adds STATUS.SATURATED, signed off |
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
-| 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off |
-| 2.1 | 0x5743_0002 | 936ac90 | R5 | 2.0 with 33 spare-cell islands for a later metal-only fix, signed off |
+| 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off; its GDS was not read with the antenna deck by layer |
+| 2.1 | 0x5743_0002 | 936ac90 | R5 | 2.0 with 33 spare-cell islands for a later metal-only fix, signed off without the antenna deck by layer, which marks four gates on its GDS (run A1) |
 | 2.2 | 0x5743_0002 | 8fb72c4 | R7 | 2.1 with a diffusion beside every SRAM input and load, not signed off |
 
 ## 3 Building and Testing
@@ -112,7 +112,10 @@ entry. The documents are:
 ## 4 Open Items and Known Limits
 
 Releases 1.2, 2.0 and 2.1 are signed off (runs R4, R5 and R6, records 2.23,
-2.25 and 2.27 of the run records). Release 2.2 is not signed off. In run R7
+2.25 and 2.27 of the run records), releases 2.0 and 2.1 without the antenna
+deck by layer: it marks four gates on release 2.1's GDS, up to a ratio of
+238.3 against 200 (run A1, record 2.28), and release 2.0's GDS was not read
+with it. Release 2.2 is not signed off. In run R7
 (record 2.30) sign-off failed on one item, and one own check failed, both
 listed in `signoff/pending`:
 
