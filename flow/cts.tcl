@@ -74,11 +74,11 @@ puts "cts: $shared SRAM input nets given their own buffer"
 # Trees
 # ============================================================================
 
-# The kit's fanout limit of 8 binds the clock nets too. Without a cluster
-# diameter the builder gave the roots of gated trees 16 loads. It puts the
-# clock gates on its macro tree, whose clusters are held to 250 um. No
-# non-default rule is applied, because repair after the tree can stop on one
-# (ODB-0445).
+# Without a cluster diameter the builder gave the roots of gated trees 16
+# loads. It puts the clock gates on its macro tree, whose clusters are held
+# to 250 um. No non-default rule is applied, because repair after the tree
+# can stop on one (ODB-0445). The kit's fanout limit on clock nets is kept by
+# the repair after the SRAM clock pins join the tree.
 clock_tree_synthesis -root_buf $platform_cts_root -buf_list $platform_cts_buffers \
   -sink_clustering_enable -sink_clustering_size $platform_cts_cluster \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
@@ -163,6 +163,116 @@ foreach entry $sram_pins {
   puts [format "cts: %s/%s on %s, %.0f um from its buffer" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# ============================================================================
+# Clock-net fanout
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the clock nets too, and the builder
+# bounds a driver's fanout only through its clusters. Where the clusters of a
+# clock lie closer together than the distance between buffers, its H-tree has
+# no buffer inside, and the root drives every cluster. So every clock net
+# whose driver has more loads than the limit gets one more level: its loads
+# are cut by place into the fewest groups within the limit, each behind a
+# buffer like the driver at its group's centre, so that every load of the net
+# gains the same stage. A driver left with more groups than the limit is cut
+# again on the next pass, and a net still over the limit after four passes
+# stops the stage. Antenna diodes are no load for the limit. A held
+# spare flip-flop is released only while its clock pin moves.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![is_diode [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads cut into count groups of near-equal size, each time across the
+# longer side of their box
+proc cut_loads {loads count} {
+  if {$count == 1} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y $iterm
+  }]
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set first [expr {$count / 2}]
+  set size [expr {round(double([llength $loads]) * $first / $count)}]
+  set low [lmap point [lrange $points 0 [expr {$size - 1}]] {lindex $point 2}]
+  set high [lmap point [lrange $points $size end] {lindex $point 2}]
+  return [concat [cut_loads $low $first] [cut_loads $high [expr {$count - $first}]]]
+}
+
+proc repair_clock_fanout {limit} {
+  global platform_cts_buffers platform_cts_root
+  set block [ord::get_db_block]
+  set added 0
+  set cut 0
+  for {set pass 0} {1} {incr pass} {
+    set over {}
+    foreach net [sta::find_all_clk_nets] {
+      if {[llength [clock_loads $net]] > $limit} {
+        lappend over $net
+      }
+    }
+    if {![llength $over]} {
+      break
+    }
+    if {$pass == 4} {
+      error "cts: [llength $over] clock nets keep more than $limit loads after four passes"
+    }
+    foreach net $over {
+      set master ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set master [[$iterm getInst] getMaster]
+        }
+      }
+      if {$master eq "" || [$master getName] ni $platform_cts_buffers} {
+        set master [[ord::get_db] findMaster $platform_cts_root]
+      }
+      set loads [clock_loads $net]
+      set groups [cut_loads $loads [expr {([llength $loads] + $limit - 1) / $limit}]]
+      foreach group $groups {
+        set x 0
+        set y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          incr x [expr {round($pin_x)}]
+          incr y [expr {round($pin_y)}]
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_fanout_$added]
+        set branch [odb::dbNet_create $block clknet_fanout_$added]
+        $branch setSigType CLOCK
+        foreach iterm $group {
+          set inst [$iterm getInst]
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $branch
+          $inst setDoNotTouch $held
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+      puts "cts: [$net getName] cut from [llength $loads] loads into [llength $groups] groups behind [$master getName]"
+      incr cut
+    }
+  }
+  puts "cts: clock nets over the fanout limit of $limit: $cut, cut with $added buffers"
+}
+
+repair_clock_fanout $platform_cts_cluster
 
 set_placement_padding -global {*}[cell_padding]
 set held [expr {$::env(MACRO_DIODES) ? [lock_loads] : {}}]
