@@ -623,7 +623,11 @@ tie cells            ``sg13g2_tiehi``, ``sg13g2_tielo``
 ===================  ==============================================================
 
 The cluster size follows the kit's fanout limit of 8, which binds clock nets
-too. Decap cells are left out of fill because they break the kit's rule M1.b.
+too. The clusters bound the leaf nets only, so once the SRAM clock pins have
+joined the tree, every clock net with more than 8 loads, antenna diodes
+aside, gets one more level: its loads are cut by place into the fewest groups
+of at most 8, each behind a buffer of the driver's cell at its group's centre
+(``clkbuf_fanout_<n>``). Decap cells are left out of fill because they break the kit's rule M1.b.
 
 12.3 Layers
 -----------
@@ -1124,22 +1128,20 @@ must keep them in every netlist of the block that it uses.
 
 The diodes add 4,468 um2 of cells, 533 at the SRAM inputs and 288 at their
 loads, and the moved tie cells add none. The table gives the figures that
-chip integration uses, as sign-off measured them. Release 2.2 is not signed
-off: its klystron square clock's root buffer drives 16 buffers against a
-fanout limit of 8 (run R7).
+chip integration uses, as sign-off measured them.
 
 ==============================================  ====================  ====================
-figure                                          release 2.1, run R5   release 2.2, run R7
+figure                                          release 2.1, run R5   release 2.2, run R8
 ==============================================  ====================  ====================
 utilization after placement, routed             60.2%, 64.2%          60.2%, 64.3%
-``clk_core`` insertion, slow / typical / fast   2.172 / 1.394 /       2.235 / 1.433 /
-                                                0.963 ns              0.992 ns
-``clk_core`` port skew, slow                    0.291 ns              0.263 ns
-``clk_fabric`` port skew, slow                  0.052 ns              0.034 ns
+``clk_core`` insertion, slow / typical / fast   2.172 / 1.394 /       2.236 / 1.435 /
+                                                0.963 ns              0.994 ns
+``clk_core`` port skew, slow                    0.291 ns              0.237 ns
+``clk_fabric`` port skew, slow                  0.052 ns              0.037 ns
 clock pin slew, typical                         103 ps                95 ps
-setup WNS, functional, slow                     +0.053 ns             +0.040 ns
-hold WNS, functional, fast                      +0.067 ns             +0.062 ns
-removal of ``rst_core_n`` at the core reset     +0.256 ns             +0.264 ns
+setup WNS, functional, slow                     +0.053 ns             +0.065 ns
+hold WNS, functional, fast                      +0.067 ns             +0.059 ns
+removal of ``rst_core_n`` at the core reset     +0.256 ns             +0.248 ns
 synchroniser, capture, fast
 power on the workload, typical                  22.5 mW               22.5 mW
 ==============================================  ====================  ====================

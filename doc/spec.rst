@@ -1469,7 +1469,7 @@ changes. On release 2.1's GDS, sign-off's drc failed on the copy's rules
 markers each), the gates of section 14.1 (run A1). The deck runs on one
 thread there and took 13 minutes.
 
-On release 2.2 (run R7) the antenna deck by layer found no marker, and
+On release 2.2 (run R8) the antenna deck by layer found no marker, and
 ``macro_diode_cells`` and ``macro_diode_inputs`` passed, with the nearest
 diffusion at most 57.5 um from its pin. ``macro_diode_loads`` failed on 7 of
 the 288 loads, read-data registers of pipeline 0's circulator whose diodes

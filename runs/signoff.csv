@@ -17,20 +17,20 @@ woodruff_cem,timed_endpoints,20915
 woodruff_cem,wire_length_um,2.81531e+06
 woodruff_cem_compact,bench_latency_cycles,44
 woodruff_cem_compact,bench_sample_cycles,16
-woodruff_cem_compact,cell_area_um2,792417
+woodruff_cem_compact,cell_area_um2,792624
 woodruff_cem_compact,core_area_um2,2.1131e+06
 woodruff_cem_compact,core_aspect,1.49995
 woodruff_cem_compact,die_area_um2,2.17786e+06
 woodruff_cem_compact,excepted_endpoints,11601
 woodruff_cem_compact,exceptions,21
-woodruff_cem_compact,hold_slack_ns,0.062092
+woodruff_cem_compact,hold_slack_ns,0.058621
 woodruff_cem_compact,max_delays_ns,53.0425
 woodruff_cem_compact,period_ns,8.695
-woodruff_cem_compact,power_mw,22.4738
-woodruff_cem_compact,setup_slack_ns,0.040149
+woodruff_cem_compact,power_mw,22.4836
+woodruff_cem_compact,setup_slack_ns,0.064781
 woodruff_cem_compact,synth_cells,95247
 woodruff_cem_compact,timed_endpoints,29700
-woodruff_cem_compact,wire_length_um,2.59118e+06
+woodruff_cem_compact,wire_length_um,2.59305e+06
 woodruff_cem_eco1,bench_latency_cycles,44
 woodruff_cem_eco1,bench_sample_cycles,16
 woodruff_cem_eco1,cell_area_um2,787783

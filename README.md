@@ -15,45 +15,44 @@ carries 33 islands of spare cells, so that a later fix can change the metal
 layers alone, and a diffusion of its own beside every SRAM input and every
 cell input that an SRAM drives, so that the antenna rule holds on the GDS.
 
-![Release 2.2, run R7](runs/woodruff_cem_compact_diodes.png)
+![Release 2.2, run R8](runs/woodruff_cem_compact_diodes.png)
 
-Layout of release 2.2 after its last ECO round, from run R7, with the spare
+Layout of release 2.2 after its last ECO round, from run R8, with the spare
 islands marked.
 
 ## 1 Targets and Results
 
 The table gives the targets against sign-off's figures of run R3, the release
-run of release 1.2, and of run R7, the run of release 2.2 at commit 8fb72c4
-with its checks at 6b809a2. A figure of another run names it. The stage
-margins and RC correlation of release 1.2 are those of release 1.0's stages,
-rebuilt unchanged in R3 and R6. Release 2.1's figures are in record 2.25 of
-the run records, and release 2.0's in record 2.23. Release 2.2 is not signed
-off (section 4).
+run of release 1.2, and of run R8, the release run of release 2.2 at commit
+ec2ba38. A figure of another run names it. The stage margins and RC
+correlation of release 1.2 are those of release 1.0's stages, rebuilt
+unchanged in R3, R6 and R8. Release 2.1's figures are in record 2.25 of the
+run records, and release 2.0's in record 2.23.
 
-| target | limit | release 1.2, run R3 | release 2.2, run R7 |
+| target | limit | release 1.2, run R3 | release 2.2, run R8 |
 |---|---|---|---|
-| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.040 ns |
-| hold WNS, fast | 0 ns | +0.065 ns | +0.062 ns |
-| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +5.991 ns (flow, last round) |
+| setup WNS, clk_core, slow, 5% OCV | 0 ns | +0.108 ns | +0.065 ns |
+| hold WNS, fast | 0 ns | +0.065 ns | +0.059 ns |
+| setup WNS, clk_fabric, slow | 0 ns | +6.098 ns (run C2) | +6.031 ns (flow, last round) |
 | setup margin after placement, clk_core and clk_fabric | 0.870 and 2.0 ns | +1.037 and +7.311 ns | +1.119 and +7.357 ns |
 | setup margin after the clock tree | 0.435 and 1.0 ns | +0.695 and +6.316 ns | +0.645 and +6.431 ns |
-| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.263 ns, insertion delay 2.23 ns |
-| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | 0.102% (1.22 mV), VSS 0.099% |
-| RC correlation, data-path delay of the 500 worst paths, mean and worst | 3% and 10% | 2.04% and 7.64% (run R6) | 2.52% and -7.76% |
-| settle time of `scan_en` and `test_mode` in shift mode, slow | 40 ns period less the 10 ns budget and setup | 3.948 and 3.214 ns (run R6) | 13.783 and 2.682 ns |
+| port-register skew, clk_core, slow | 0.5 ns | 0.179 ns, insertion delay 2.21 ns | 0.237 ns, insertion delay 2.24 ns |
+| static IR drop per rail | 3% | 0.119% (1.43 mV), VSS 0.100% (run C2) | VDD 0.094% (1.12 mV), VSS 0.096% (1.15 mV) |
+| RC correlation, data-path delay of the 500 worst paths, mean and worst | 3% and 10% | 2.04% and 7.64% (run R6) | 2.41% and -8.50% |
+| settle time of `scan_en` and `test_mode` in shift mode, slow | 40 ns period less the 10 ns budget and setup | 3.948 and 3.214 ns (run R6) | 13.822 and 2.661 ns |
 | utilization after global placement | 52% (1.x), 60% (2.x), ±3 points | 51.9%, 55.7% routed | 60.2%, 64.3% routed |
 | die area, core 1.5:1 | 2,499,937 um² (1.x), 2,175,000 to 2,180,000 um² (2.x) | 1,928.16 x 1,296.54 um (2,499,937 um²), core 1.498:1 | 1,800.48 x 1,209.60 um (2,177,861 um²), core 1.500:1 |
 | clock pin slew, typical | 150 ps | 135 ps | 95 ps |
-| clock buffer fanout | 8 | within | 16 at the root of the klystron square clock, every other pin within |
+| clock buffer fanout | 8 | within | within, at most 8 |
 | DRC (main, front-end, back-end, well) | no marker | 0 markers | 0 markers, the antenna deck by layer included |
 | LVS | clean | 12 of 12 clean | 12 of 12 clean |
 | routing and antennas | no violation | 0 and 0 | 0 and 0 |
 | power on the workload, typical | none set | 23.7 mW | 22.5 mW |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits |
-| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.264 ns |
+| capture removal of `rst_core_n` at the core reset synchroniser, fast | 0 ns | +0.003 ns | +0.248 ns |
 | spare islands, items of the floorplan check on the last ECO round | as specified | none | 33 islands, every item passing, reach 203.3 um (200.6 um placed) |
 | diffusions at the SRAM inputs and loads, floorplan check on the last ECO round | 60 um | none | 1,944 inputs within 57.5 um, 281 of 288 loads within 56.3 um, 7 loads at 62 to 92 um |
-| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` (runs R3 and R6) | OPEN on the fanout above, listed in `signoff/pending`, every other check passing (run R7) |
+| sign-off | SIGNOFF PASS | release 1.0 and ECO 1, PASS on both, also with `--release` (runs R3, R6 and R8) | PASS, also with `--release` |
 
 ## 2 Releases
 
@@ -64,7 +63,9 @@ The table lists the releases. Runs R2 to R5 rebuilt release 1.0 with its
 clock uncertainty kept in the hold repair at global routing (record 2.26). Its
 layouts read the same slack, area, power and wire length, and four figures of
 each record changed, all from the shift mode's wider timing (record 2.27). Its
-hand-off views give both pins arcs in the shift-mode models.
+hand-off views give both pins arcs in the shift-mode models. Run R8 at commit
+ec2ba38 rebuilt releases 1.0, 1.2 and 2.2, and sign-off passed on each;
+release 1.x's 18 recorded figures were unchanged (record 2.31).
 
 | release | ID | commit | run | change |
 |---|---|---|---|---|
@@ -73,7 +74,7 @@ hand-off views give both pins arcs in the shift-mode models.
 | 1.2 | 0x5743_0002 | ba02c41 | R3 | capture mode, timing models of every mode, full ECO round, signed off |
 | 2.0 | 0x5743_0002 | 97a8e0f | R4 | compact derivative of 1.2 on a 13% smaller die, signed off; its GDS was not read with the antenna deck by layer |
 | 2.1 | 0x5743_0002 | 936ac90 | R5 | 2.0 with 33 spare-cell islands for a later metal-only fix, signed off without the antenna deck by layer, which marks four gates on its GDS (run A1) |
-| 2.2 | 0x5743_0002 | 8fb72c4 | R7 | 2.1 with a diffusion beside every SRAM input and load, not signed off |
+| 2.2 | 0x5743_0002 | ec2ba38 | R8 | 2.1 with a diffusion beside every SRAM input and load, SIGNOFF PASS with one own check missed (section 4) |
 
 ## 3 Building and Testing
 
@@ -115,18 +116,12 @@ Releases 1.2, 2.0 and 2.1 are signed off (runs R4, R5 and R6, records 2.23,
 2.25 and 2.27 of the run records), releases 2.0 and 2.1 without the antenna
 deck by layer: it marks four gates on release 2.1's GDS, up to a ratio of
 238.3 against 200 (run A1, record 2.28), and release 2.0's GDS was not read
-with it. Release 2.2 is not signed off. In run R7
-(record 2.30) sign-off failed on one item, and one own check failed, both
-listed in `signoff/pending`:
-
-- The root buffer of the klystron square clock's tree drives 16 buffers
-  against a fanout limit of 8. The tree builder made this root on release
-  2.2's placement and not on release 2.1's. Splitting its loads between two
-  buffers in the first ECO round would mend it, and was not built or run.
-- Seven of the 288 SRAM loads, read-data registers of pipeline 0's
-  circulator, have their nearest diode 62 to 92 um away against 60 um, since
-  no four free sites stood nearer after repair. The antenna deck by layer
-  found no marker on their nets or on any other.
+with it. Release 2.2 has SIGNOFF PASS (run R8, record 2.31), and the deck
+finds no marker on its GDS, but one of its own checks fails and is listed in
+`signoff/pending`: seven of the 288 SRAM loads, read-data registers of
+pipeline 0's circulator, have their nearest diode 62 to 92 um away against
+60 um, since no four free sites stood nearer after repair (runs R7 and R8).
+The antenna deck by layer found no marker on their nets or on any other.
 
 The other open items and known limits:
 
@@ -185,11 +180,10 @@ The other open items and known limits:
   leaves out the capture clock's arrival and the clock uncertainty, both
   within about 0.5 ns, beside slack above 22 ns in run R6. Its hold is
   checked against each clock as usual.
-- Release 1.x was not rebuilt for release 2.2. Its flow scripts gained the
-  diode and edge-strip steps, which its settings leave off
-  (`MACRO_DIODES = 0`, `MACRO_EDGE_BLOCKAGE = 0`), so a build from this commit
-  reruns its stages from the floorplan, and whether they repeat run R6's
-  databases byte for byte was not checked.
+- Release 1.x's flow scripts hold the diode and edge-strip steps, which its
+  settings leave off (`MACRO_DIODES = 0`, `MACRO_EDGE_BLOCKAGE = 0`). Run R8
+  rebuilt it with sign-off's 18 recorded figures unchanged, and whether its
+  databases repeat run R6's byte for byte was not checked.
 - The diodes of release 2.2 stand within 60 um of the SRAM pins, but the layer
   of the branch that joins a diode to its pin is left to the router. Sign-off's
   antenna deck by layer judges the result on the GDS. A tied SRAM input's
